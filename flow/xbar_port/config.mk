@@ -80,6 +80,9 @@ export CLOCK_DIVIDER_CELL = SDFHx4_ASAP7_75t_SL
 export CLOCK_INVERTER_CELL = INVx5_ASAP7_75t_SL
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+
+# Hold in both modes again on global-route wires
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 # The divided tree is aimed at the core tree's crossing registers at SS, one
 # delay buffer (about 16 ps) at a time. Its rx registers lead the rest by
 # about 50 ps, because they take data at the pin against the forwarded

@@ -1,0 +1,1 @@
+../common/post_global_route.tcl
