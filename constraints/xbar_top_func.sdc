@@ -25,10 +25,14 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Functional mode
-# Hold the divider bypass off so that the clock muxes pass the divided clocks.
-# scan_en stays free, so that the flow times and hold-repairs the shift paths
-# at the functional clock.
+# Hold the divider bypass off so that the clock muxes pass the divided clocks,
+# and hold scan_en low. Scan shift runs only at the 10 ns shift cycle, where
+# the shift mode times every scan path, and no capture at the core period is
+# specified. The partitions take scan_en about 390 ps ahead of their
+# registers, which the top's half-cycle input budget and its own enable tree
+# could not both leave within one core period.
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # Derates
 set_timing_derate -early 0.95
@@ -51,6 +55,22 @@ foreach port {0 1 2 3} {
   set_input_delay -clock p${port}_port_clk -min 0 $inputs
   set_output_delay -clock p${port}_port_clk -max 900 $outputs
   set_output_delay -clock p${port}_port_clk -min 0 $outputs
+}
+
+# Controller pins of the partitions
+# A partition's timing view relates its controller pins to its core_clk pin,
+# since port_clk is divided inside it. The registers behind those pins run on
+# port_clk, which rises only on the core edge after the divider's enable
+# (u_port<N>.u_divider.rising_next, the partition's port_edge), so on every
+# second core edge and in phase with p<N>_port_clk. A transfer between the
+# controller and a partition therefore has two core cycles. The testbench
+# assertion port_clk_every_second_edge checks the spacing at every
+# p<N>_port_clk output.
+foreach port {0 1 2 3} {
+  set_multicycle_path 2 -setup -end -from [get_clocks p${port}_port_clk] -to [get_clocks core_clk]
+  set_multicycle_path 1 -hold -end -from [get_clocks p${port}_port_clk] -to [get_clocks core_clk]
+  set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks p${port}_port_clk]
+  set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_clocks p${port}_port_clk]
 }
 
 # AXI4-Lite, against the forwarded cfg_clk

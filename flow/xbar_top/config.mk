@@ -41,7 +41,10 @@ export TOP_OUTER_CHANNEL = 8.1
 export TOP_SIDE_MARGIN = 5.76
 export TOP_PARTITION_GAP = 8.064
 export TOP_MACRO_GAP = 4.32
-export TOP_BAND_HEIGHT = 41.04
+# The band between the macro rows carries most of the crossbar's east-west
+# traffic. At 41 um the global route overflowed by 3,800 tracks over the
+# macro rows next to the die centre, at 53 um by 1,360 and at 60 um by 250.
+export TOP_BAND_HEIGHT = 60.48
 export TOP_PIN_CHANNEL = 10.08
 export TOP_CORE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2
@@ -82,3 +85,39 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# The dividers and the clock mux bypass inputs take the first core_clk
+# buffer, the partitions' clock pins a branch of their own, and every other
+# sink the root buffer below it. The after-tree hook balances the top's
+# registers, with the SRAMs hung on their leaves, to the partitions'
+# internal arrival, the mean from the partition's clock report at SS.
+export CLOCK_PORT = core_clk
+export CLOCK_DIVIDED = cfg_clk mgmt_clk
+export CLOCK_SRAM_MASTER = fakeregfile_128x64
+export CLOCK_PARTITION_MASTER = xbar_port
+export CLOCK_PARTITION_REPORT ?= $(TOP_DIR)/build/xbar_port/reports/clock_6_final_slow.txt
+export CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_DIVIDER_CELL = SDFHx4_ASAP7_75t_L
+export CLOCK_INVERTER_CELL = INVx5_ASAP7_75t_L
+export CLOCK_ALIGN_CORNER = slow
+export CLOCK_ALIGN_STEP = 16
+export CLOCK_ALIGN_MAX_BUFFERS = 30
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+
+# Repair after the tree
+# The flow's own repair would run before the constraints are read again, so
+# the hook repairs instead, and hold again in both modes after global route.
+export FLOW_SDC_FILE = $(SDC_FILE)
+export FLOW_SHIFT_SDC_FILE = $(TOP_DIR)/constraints/xbar_top_shift.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_DELAY_CELLS = HB*_ASAP7_75t_*
+export HOLD_SLACK_MARGIN = 3
+export SETUP_SLACK_MARGIN = 0
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_global_route.tcl
+
+# Final layout
+# The partition's layout is merged into the top's. The SRAMs have none.
+export PORT_GDS ?= $(TOP_DIR)/build/xbar_port/results/asap7/xbar_port/base/6_final.gds
+export ADDITIONAL_GDS = $(PORT_GDS)
