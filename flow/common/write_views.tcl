@@ -15,5 +15,6 @@ if {[info exists ::env(LEF)]} {
 if {[info exists ::env(LIB)]} {
   set name [file rootname [file tail $::env(LIB)]]
   write_timing_model -library_name $name -cell_name [[ord::get_db_block] getName] $::env(LIB)
+  source [file dirname [info script]]/forwarded_clock_arcs.tcl
   puts "views: $::env(LIB)"
 }
