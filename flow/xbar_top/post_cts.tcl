@@ -127,9 +127,12 @@ if {![regexp -line "^clock: $scene corner, extracted wires" $text]
 puts [format "clock: partition insertion delay %.1f ps, mean at the %s corner" $inside $scene]
 
 # Balance the top's registers to the partitions' internal arrival
-# One delay buffer at a time goes ahead of the later branch's root.
-set partition_root [get_cells clock_partition*]
-set register_root [get_cells clock_root*]
+# One delay buffer at a time goes ahead of the later branch's root. The tree
+# builder clones a root buffer whose sinks spread far, and each clone takes
+# its input from the root's own net, so a branch's root is every copy.
+set partition_root [get_cells {clock_partition* clone_*_clock_partition*}]
+set register_root [get_cells {clock_root* clone_*_clock_root*}]
+puts "clock: [llength $register_root] register roots, [llength $partition_root] partition roots"
 set pads 0
 puts [format "clock: top registers at %.1f ps, partition pins at %.1f ps" \
   [group_latency $register_pins $scene] [group_latency $partition_pins $scene]]
