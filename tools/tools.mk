@@ -20,6 +20,11 @@ PNR_EXE ?= /usr/local/bin/laypnr
 # the divided tree stays where the flow aims it.
 PNR_CTS_ARGS ?= -max_skew 0 -max_slew 50
 
+# The top's roots are placed at the clock port, and a copy of one would hang
+# on the first buffer's net, which gets no tree, with an unbuffered wire
+# across the die.
+PNR_CTS_ARGS_xbar_top ?= $(PNR_CTS_ARGS) -no_gate_clones
+
 # Equivalence: level, work folder, synthesis stages, sources, libraries,
 # scan output port
 EQUIV_COMMAND = $(TOOLS_DIR)/equivalence.sh
