@@ -21,11 +21,13 @@ $(1)_REPORTS := $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 $(1)_LOGS := $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
 $(1)_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) FLOW_VARIANT=base \
-  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='$(PNR_CTS_ARGS)' \
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) CTS_ARGS='$(or $(PNR_CTS_ARGS_$(1)),$(PNR_CTS_ARGS))' \
   DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' SYNTH_NETLIST_FILES=$$($(1)_WORK)/synth/netlist.v \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
-# Read the flow's own settings: libraries, LEFs, sources and constraints
+# Read the flow's own settings: libraries, LEFs, sources and constraints.
+# The file keeps its date while its content stays, so that a change to this
+# makefile alone rebuilds nothing.
 $$($(1)_WORK)/flow_vars.mk: $$($(1)_CONFIG) $(FLOW_ROOT)/rtl $(FLOW_ROOT)/flow/flow.mk
 	mkdir -p $$(@D)
 	$$($(1)_ORFS) -s print-LIB_FILES print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES \
@@ -36,7 +38,7 @@ $$($(1)_WORK)/flow_vars.mk: $$($(1)_CONFIG) $(FLOW_ROOT)/rtl $(FLOW_ROOT)/flow/f
 	  print-CLOCK_INSERTION_LIMITS print-CLOCK_SKEW_LIMIT print-CLOCK_CROSSING_LIMIT print-CLOCK_CROSSINGS print-CLOCK_GROUPS \
 	  print-EQUIVALENCE_RESET print-EQUIVALENCE_RESET_CYCLES \
 	  | sed -n 's/^\([A-Z_0-9]*\): \(.*\)$$$$/$(1)_\1 := \2/p' > $$@.tmp
-	mv $$@.tmp $$@
+	cmp -s $$@.tmp $$@ && rm $$@.tmp || mv $$@.tmp $$@
 
 -include $$($(1)_WORK)/flow_vars.mk
 

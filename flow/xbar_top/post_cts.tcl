@@ -109,7 +109,7 @@ set latest [tcl::mathfunc::max {*}[lmap pin $partition_pins { scene_latency $pin
 foreach pin $partition_pins {
   set pads 0
   while {[scene_latency $pin $scene] < $latest - $step / 2.0 && $pads < $most} {
-    delay_loads $pin clock_partition_balance
+    delay_loads $pin partition_pin_delay
     incr pads
   }
   puts [format "clock: %d delay buffers ahead of %s, now at %.1f ps" $pads [get_full_name $pin] [scene_latency $pin $scene]]
@@ -127,21 +127,21 @@ if {![regexp -line "^clock: $scene corner, extracted wires" $text]
 puts [format "clock: partition insertion delay %.1f ps, mean at the %s corner" $inside $scene]
 
 # Balance the top's registers to the partitions' internal arrival
-# One delay buffer at a time goes ahead of the later branch's root. The tree
-# builder clones a root buffer whose sinks spread far, and each clone takes
-# its input from the root's own net, so a branch's root is every copy.
-set partition_root [get_cells {clock_partition* clone_*_clock_partition*}]
-set register_root [get_cells {clock_root* clone_*_clock_root*}]
-puts "clock: [llength $register_root] register roots, [llength $partition_root] partition roots"
+# One delay buffer at a time goes ahead of the later branch's root.
+set partition_root [get_cells clock_partition*]
+set register_root [get_cells clock_root*]
+if {[llength $partition_root] != 1 || [llength $register_root] != 1} {
+  utl::error FLW 967 "expected one root buffer for the partitions and one for the registers"
+}
 set pads 0
 puts [format "clock: top registers at %.1f ps, partition pins at %.1f ps" \
   [group_latency $register_pins $scene] [group_latency $partition_pins $scene]]
 set gap [expr {[group_latency $register_pins $scene] - [group_latency $partition_pins $scene] - $inside}]
 while {abs($gap) > $step / 2.0 && $pads < $most} {
   if {$gap < 0} {
-    delay_loads [get_pins -of_objects $register_root -filter "direction == input"] clock_register_delay
+    delay_loads [get_pins -of_objects $register_root -filter "direction == input"] register_root_delay
   } else {
-    delay_loads [get_pins -of_objects $partition_root -filter "direction == input"] clock_partition_delay
+    delay_loads [get_pins -of_objects $partition_root -filter "direction == input"] partition_root_delay
   }
   incr pads
   set gap [expr {[group_latency $register_pins $scene] - [group_latency $partition_pins $scene] - $inside}]
