@@ -6,13 +6,15 @@ SHELL := /bin/bash
 include tools/tools.mk
 FLOW_LEVELS = xbar_port xbar_top
 include flow/flow.mk
+include scripts/flat.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 BUILD := build
 
 .PHONY: help
 help:
-	@echo "make test      what CI runs: lock, design, bench and mutants, the partition through global placement, equivalence, early sign-off"
+	@echo "make test      what CI runs: lock, design, bench, mutants and coverage, the partition through global placement, equivalence, early sign-off"
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make place     both levels through placement"
 	@echo "make signoff   every level from a clean checkout, then the sign-off command and the own checks"
@@ -25,9 +27,9 @@ model:
 # Bench and mutants on the RTL
 .PHONY: function-top function-port
 function-top:
-	$(SIGNOFF) run signoff/xbar_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function-top
+	$(SIGNOFF) run signoff/xbar_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function-top
 function-port:
-	$(SIGNOFF) run signoff/xbar_port.toml --only lock,design,bench --out $(BUILD)/signoff/function-port
+	$(SIGNOFF) run signoff/xbar_port.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function-port
 
 # Early sign-off of each level's constraints
 .PHONY: early-port early-top
@@ -75,19 +77,26 @@ test:
 scan-shift-port: $(xbar_port_WORK)/views/xbar_port.v
 	scripts/scan_shift.sh $< $(BUILD)/scan/xbar_port
 
-# Sign-off of every level from a clean checkout, partition first
-.PHONY: signoff signoff-port signoff-top
-signoff-port:
+# Sign-off of every level from a clean checkout, partition first. Every
+# check runs, and the target fails at the end if any of them failed.
+SIGNOFF_CHECKS = xbar_port-clock-report scan-shift-port signoff-run-port \
+  flat-timing flat-clock-report scan-shift-top target-checks four-state signoff-run-top
+
+.PHONY: signoff signoff-run-port signoff-run-top
+signoff:
 	$(MAKE) xbar_port-final
-	$(MAKE) xbar_port-clock-report
-	$(MAKE) scan-shift-port
+	$(MAKE) xbar_top-final
+	status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-run-port:
 	$(SIGNOFF) run signoff/xbar_port.toml
 
-signoff-top: signoff-port
-	$(MAKE) xbar_top-final
+signoff-run-top:
 	$(SIGNOFF) run signoff/xbar_top.toml
-
-signoff: signoff-top
 
 # Placement of both levels
 .PHONY: place
