@@ -103,6 +103,10 @@ export CLOCK_INVERTER_CELL = INVx5_ASAP7_75t_L
 export CLOCK_ALIGN_CORNER = slow
 export CLOCK_ALIGN_STEP = 16
 export CLOCK_ALIGN_MAX_BUFFERS = 40
+# The forwarded cfg_clk and mgmt_clk leave 20 ps after the core registers'
+# mean arrival, inside the half cycle that their ports are given.
+export CLOCK_FORWARDED_PORTS = cfg_clk mgmt_clk
+export CLOCK_FORWARDED_LAG = 20
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 

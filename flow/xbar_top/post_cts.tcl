@@ -29,9 +29,12 @@ proc delay_loads {loads name} {
   estimate_parasitics -placement
 }
 
-# Hang each SRAM on the nearest leaf of the register tree
-# Both clock pins of a macro join the leaf net whose buffer lies nearest
-# to the macro's clock pins.
+# Hang each SRAM on a buffer of its own beside the nearest register leaf
+# The new buffer takes the leaf buffer's input, so that the macro's clock
+# pins arrive with the registers. On the leaf itself the two clock pins of
+# each macro slowed the leaf by about 190 ps, and hold repair then padded
+# every SRAM input.
+set buffer_master [[ord::get_db] findMaster $::env(CLOCK_BUFFER_CELL)]
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -43,7 +46,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend leaves [list $inst $net {*}[$inst getLocation]]
+      lappend leaves [list $inst [[$inst findITerm A] getNet] {*}[$inst getLocation]]
       break
     }
   }
@@ -61,22 +64,31 @@ foreach inst [$block getInsts] {
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf buffer net bx by
+    lassign $leaf buffer parent bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
+  lassign $best buffer parent bx by
+  set sram_buffer [odb::dbInst_create $block $buffer_master "sram_clock_$hung"]
+  set sram_net [odb::dbNet_create $block "sram_clock_$hung"]
+  $sram_net setSigType CLOCK
+  [$sram_buffer findITerm A] connect $parent
+  [$sram_buffer findITerm Y] connect $sram_net
+  $sram_buffer setLocation $bx $by
+  $sram_buffer setPlacementStatus PLACED
   foreach iterm $clock_iterms {
     if {[$iterm getNet] ne "NULL"} {
       utl::error FLW 962 "[$inst getName]/[[$iterm getMTerm] getName] is still connected"
     }
-    $iterm connect $best
+    $iterm connect $sram_net
   }
   incr hung
 }
-puts "clock: $hung SRAMs hung on the register tree"
+global_connect
+puts "clock: $hung SRAMs hung on buffers of their own beside the register leaves"
 estimate_parasitics -placement
 
 # Collect the top's core_clk register clock pins and the partitions' clock pins
@@ -195,6 +207,28 @@ foreach clock_name $::env(CLOCK_DIVIDED) {
   }
   puts [format "clock: %d delay buffers ahead of %s, which leads %s by %.1f ps" $pads \
     [get_full_name $bypass_pin] [get_full_name $divided_pin] $late]
+}
+
+# Let each forwarded clock leave a set time after the core registers
+# The forwarded clock ports are timed as data of core_clk from the registers'
+# mean arrival, and their hold check wants them no earlier than that.
+foreach port_name $::env(CLOCK_FORWARDED_PORTS) {
+  set port [get_ports $port_name]
+  set driver ""
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+    set driver [get_pins -of_objects [get_property $pin instance] -filter "direction == input"]
+  }
+  if {[llength $driver] != 1} {
+    utl::error FLW 968 "the forwarded clock port $port_name has no port buffer"
+  }
+  set pads 0
+  set lag [expr {[scene_latency $port $scene] - [group_latency $register_pins $scene]}]
+  while {$lag < $::env(CLOCK_FORWARDED_LAG) - $step / 2.0 && $pads < $most} {
+    delay_loads $driver clock_forwarded_delay
+    incr pads
+    set lag [expr {[scene_latency $port $scene] - [group_latency $register_pins $scene]}]
+  }
+  puts [format "clock: %s leaves through %d delay buffers, %.1f ps after the core registers" $port_name $pads $lag]
 }
 
 # Legalize the delay buffers
