@@ -103,7 +103,17 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# Scan inputs in the functional mode
+# A scan flop reads its scan input only with scan_en high, which this mode
+# holds low, and the shift mode times every scan path at its 10 ns cycle.
+# The chains of the far partitions start up to 300 um from these ports.
+set_false_path -setup -from [get_ports scan_in*]
+
 # Forwarded clocks, timed as data of the core clock
+# Each leaves within 100 ps before and half a cycle after the core registers'
+# mean arrival. p<N>_port_clk leaves with its partition's registers, whose
+# arrival the top's registers match only on average, and the receivers time
+# their data against the forwarded clock, not against core_clk.
 set forwarded [get_ports {cfg_clk mgmt_clk p*_port_clk}]
 set_output_delay {*}$outside -max 500 $forwarded
-set_output_delay {*}$outside -min 0 $forwarded
+set_output_delay {*}$outside -min -100 $forwarded

@@ -149,8 +149,12 @@ Findings
      - serious
      - M6 over the macro rows is kept for this traffic, the band between the
        macro rows is at least 36 um high, and the die is about 300 x 220 um.
+       Global routes of the placed top then overflowed by about 3,800 tracks
+       at a band of 41 um and about 250 at 60 um, so the band is 60.48 um and
+       the die 314.5 x 250.8 um.
      - a global route of the top floorplan with the full crossbar, with no
-       overflow, before RTL freeze
+       overflow, before RTL freeze (run record "Top: band height and clock
+       tree")
    * - R13
      - The macro grid on M5 never crosses the top's M7 straps, since both run
        vertically, so macros are unconnected or fed through single via
@@ -273,6 +277,40 @@ Findings
        60 seeds) and from an all-ones start, and the four-state simulation.
        Four of the 600 and one of the 60 random starts stop on a staging-FIFO
        assertion that a random one-cycle flush arms, and these still fail.
+
+   * - R23
+     - The partition's timing view relates every controller pin to its
+       ``core_clk`` pin, since port_clk is divided inside it. The top then
+       times ``p<N>_rx_*`` and ``p<N>_tx_*`` against the next core edge
+       instead of the next port_clk edge: ``tx_ready`` missed by 451 ps and
+       the credit limits by 221 ps in the top's trial placement.
+     - serious
+     - The top's constraints time the paths between port N's controller
+       ports and its partition over two core cycles. port_clk rises only on
+       the core edge after the divider's enable, so on every second edge.
+     - the testbench assertion ``port_clk_every_second_edge`` in every run,
+       which fails on a partition whose divider divides by 4, and flat timing
+       across the hierarchy, which needs no such rule
+   * - R24
+     - The timing view gives the forwarded ``port_clk`` output no arc, so the
+       top's ``p<N>_port_clk`` has no path from core_clk and starts at zero
+       latency, about 620 ps early at SS, and every controller port is timed
+       against the wrong edge.
+     - serious
+     - Each view gets one arc from ``core_clk`` to ``port_clk`` with the
+       latency and slew measured at the port in the same single-corner
+       session.
+     - the top's sign-off timing of the controller ports, and flat timing
+   * - R25
+     - The partitions take ``scan_en`` about 390 ps ahead of their registers,
+       and the top's half-cycle input budget and its own enable tree leave
+       that no room in one core cycle (-139 ps at the top's placement).
+     - minor
+     - No capture at the core period is specified, so the top's functional
+       constraints hold ``scan_en`` low and leave the scan inputs' setup to
+       the shift mode, which times every scan path at 10 ns.
+     - the top's sign-off timing in both modes, and the scan shift
+       simulation of the top
 
 Found sound
 ===========

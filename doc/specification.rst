@@ -750,7 +750,7 @@ asynchronous. A core_clk register that feeds a divided-clock register changes
 only on core_clk edges at which that clock does not rise, so every crossing is
 a one-cycle path of 1.0 ns. Every multicycle path names the RTL enable that
 makes it safe, and an assertion checks that enable in every testbench run.
-One is used. ``slot_return`` is a core_clk register that loads only on
+Two are used. ``slot_return`` is a core_clk register that loads only on
 core_clk edges at which port_clk also rises (enable ``port_edge``, assertion
 ``slot_return_enable``), so every path that port_clk launches into it, from
 ``tx_ready``, the staging read pointer and the credit counters, is timed over
@@ -760,6 +760,18 @@ cost a beat of staging depth. A port_clk register that a core_clk register
 reads needs no such rule, because the core register samples it before it
 changes. Every signal between a partition and the top, ``slot_return`` and
 ``free_*`` included, is launched and captured on core_clk.
+
+The second is at the top, where each partition is timed by its timing view.
+The view relates every controller pin to the partition's ``core_clk`` pin,
+since port_clk is divided inside it, although the registers behind those
+pins run on port_clk. port_clk rises only on the core edge after the
+divider's enable (``port_edge``, the divider's ``rising_next``), so on every
+second core edge and in phase with ``p<N>_port_clk``. The top's constraints
+therefore time the paths between the controller ports of port N and its
+partition over two core cycles, in both directions. The testbench assertion
+``port_clk_every_second_edge`` checks at every ``p<N>_port_clk`` output that
+the clock rises on every second core_clk edge once it runs. Timing across the
+hierarchy reads the port_clk registers themselves and needs no such rule.
 
 Uncertainty is 30 ps for setup and 10 ps for hold. The I/O budgets are taken
 against the forwarded clock at the pin:
@@ -1013,7 +1025,11 @@ Modes and test
 
 The block has two modes. In ``func`` the clocks run as in the clock table. In
 ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1) every divider is bypassed, so
-every register runs on core_clk at 10 ns (100 MHz).
+every register runs on core_clk at 10 ns (100 MHz). No capture at the core
+period is specified, so the functional constraints of the top hold
+``scan_en`` low. Each partition takes ``scan_en`` about 390 ps ahead of its
+registers, which a half-cycle budget outside the top and the top's own
+enable tree could not both leave within one core cycle.
 
 The design has full scan. Each partition has eight chains and the top eight of
 its own, so the top has 40 scan inputs and 40 scan outputs. Chains 0 to 7 are
@@ -1150,9 +1166,16 @@ band's own cells keep M2, which is why the band is at least 36 um high. A global
 route of the top floorplan with the full crossbar confirms this before RTL
 freeze. The first global routes of the top, with partitions of the depth-4
 outline, widened the band to 41.04 um (die 292.0 x 223.8 um) and still
-overflowed at the die centre, so this is not yet confirmed. With the depth-6
-partition outline and the same channels, gaps and band, the floorplan gives a
-die of 314.5 x 231.4 um.
+overflowed at the die centre. With the depth-6 partition outline the global
+route at 41 um overflowed by about 3,800 tracks, almost all horizontal over
+the south macro row next to the die centre, where M6 is the only east-west
+layer. A band of 53 um left 1,360 tracks over and one of 60.48 um about 250,
+so the band is 60.48 um and the die 314.5 x 250.8 um (run record "Top: band
+height and clock tree"). Lowering the router's reserve on M5 to M7 instead
+removed most of the overflow on paper but left three times as much of the die
+above what detailed routing can fill, and keeping cells out of the strips
+between the partitions and the macro rows cost 400 ps of setup, so neither
+was kept.
 
 The top's own logic sits in the band and the channels. At the partition's mix
 of flops and gates, the planned 18,500 cells take about 3,100 um², which fills
