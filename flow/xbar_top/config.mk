@@ -122,6 +122,10 @@ export HOLD_DELAY_CELLS = HB*_ASAP7_75t_*
 export HOLD_SLACK_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_global_route.tcl
+# The flow's own repair after global routing ran for over 20 minutes in its
+# first step, buffering for slew on global-route wires, without printing a
+# row, in two runs. Setup is repaired after the tree and hold by the hook.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final layout
 # The partition's layout is merged into the top's. The SRAMs have none.
