@@ -127,6 +127,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_global_route.tcl
 # row, in two runs. Setup is repaired after the tree and hold by the hook.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
+
 # Final layout
 # The partition's layout is merged into the top's. The SRAMs have none.
 export PORT_GDS ?= $(TOP_DIR)/build/xbar_port/results/asap7/xbar_port/base/6_final.gds
