@@ -32,6 +32,6 @@ if {$pin_end <= 0 || $blocked_from <= $pin_end} {
   utl::error FLW 980 "no open strip between the pins and the obstruction of [$master getName]"
 }
 odb::dbBox_create $master $layer $pin_end 0 $blocked_from [$master getHeight]
-set dbu [$db getDbUnitsPerMicron]
+set dbu [$db getDbuPerMicron]
 puts [format "route: M4 of %s closed from %.3f to %.3f um" [$master getName] \
   [expr {double($pin_end) / $dbu}] [expr {double($blocked_from) / $dbu}]]
