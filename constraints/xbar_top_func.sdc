@@ -110,10 +110,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_false_path -setup -from [get_ports scan_in*]
 
 # Forwarded clocks, timed as data of the core clock
-# Each leaves within 100 ps before and half a cycle after the core registers'
-# mean arrival. p<N>_port_clk leaves with its partition's registers, whose
-# arrival the top's registers match only on average, and the receivers time
-# their data against the forwarded clock, not against core_clk.
+# Each leaves within half a cycle after the core registers' mean arrival.
 set forwarded [get_ports {cfg_clk mgmt_clk p*_port_clk}]
 set_output_delay {*}$outside -max 500 $forwarded
-set_output_delay {*}$outside -min -100 $forwarded
+set_output_delay {*}$outside -min 0 $forwarded

@@ -103,11 +103,12 @@ export CLOCK_INVERTER_CELL = INVx5_ASAP7_75t_L
 export CLOCK_ALIGN_CORNER = slow
 export CLOCK_ALIGN_STEP = 16
 export CLOCK_ALIGN_MAX_BUFFERS = 40
-# The forwarded cfg_clk and mgmt_clk leave 100 ps after the core registers'
-# mean arrival, inside the half cycle that their ports are given. Their hold
-# check takes them early and the reference register late, which 20 ps
-# missed by 72 ps.
-export CLOCK_FORWARDED_PORTS = cfg_clk mgmt_clk
+# The forwarded clocks leave 100 ps after the core registers' mean arrival,
+# inside the half cycle that their ports are given. Their hold check takes
+# them early and the reference register late, which 20 ps missed by 72 ps
+# on cfg_clk. p<N>_port_clk leaves its partition with the partition's
+# registers, and missed by 141 ps in flat timing without a delay at the top.
+export CLOCK_FORWARDED_PORTS = cfg_clk mgmt_clk p0_port_clk p1_port_clk p2_port_clk p3_port_clk
 export CLOCK_FORWARDED_LAG = 100
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
