@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
     }
   }
   lassign $best buffer parent bx by
-  set sram_buffer [odb::dbInst_create $block $buffer_master "sram_clock_$hung"]
+  set sram_buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$hung"]
   set sram_net [odb::dbNet_create $block "sram_clock_$hung"]
   $sram_net setSigType CLOCK
   [$sram_buffer findITerm A] connect $parent
