@@ -108,11 +108,12 @@ $(1)-timing: $$($(1)_RESULTS)/3_place.odb
 	  $(PNR_EXE) -exit $(FLOW_ROOT)/flow/common/report_timing.tcl | tee $$($(1)_WORK)/reports/placed_timing.txt
 
 # Layout picture of one stage (3_place by default, IMAGE_STAGE=6_final for
-# the routed layout)
+# the routed layout), at IMAGE_RESOLUTION um per pixel
 IMAGE_STAGE ?= 3_place
+IMAGE_RESOLUTION ?= 0.1
 .PHONY: $(1)-image
 $(1)-image: $$($(1)_WORK)/$$(IMAGE_STAGE).def
-	DEF=$$< IMAGE=$$($(1)_WORK)/reports/$(1)_$$(IMAGE_STAGE).png LEFS='$$($(1)_TECH_LEF) $$($(1)_SC_LEF) $$($(1)_ADDITIONAL_LEFS)' \
+	DEF=$$< IMAGE=$$($(1)_WORK)/reports/$(1)_$$(IMAGE_STAGE).png IMAGE_RESOLUTION=$$(IMAGE_RESOLUTION) LEFS='$$($(1)_TECH_LEF) $$($(1)_SC_LEF) $$($(1)_ADDITIONAL_LEFS)' \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FLOW_ROOT)/flow/common/save_image.tcl
 
 # Clock report of one stage (6_final by default, CLOCK_STAGE=4_cts for the

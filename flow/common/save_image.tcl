@@ -12,5 +12,5 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution 0.1 $::env(IMAGE)
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE)
 puts "image: $::env(IMAGE)"

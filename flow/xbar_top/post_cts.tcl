@@ -245,6 +245,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup in the functional mode at both corners
+# Keep every port's buffer: setup repair took those of two management inputs
+# away, and sign-off wants a buffer at each port.
+set_opt_config -keep_port_buffers 1
 repair_timing_helper -setup
 
 # Repair hold in both modes with the library's hold buffers
