@@ -183,15 +183,19 @@ $(FLOW_VIEW_SDC): $($(FLOW_VIEW_LEVEL)_SDC_FILE)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
+# The macros' and partitions' views of a level come after its cells, with
+# the partition view of the same corner
+FLOW_VIEW_MACRO_LIBS = $(filter-out $($(FLOW_VIEW_LEVEL)_WC_NLDM_LIB_FILES),$($(FLOW_VIEW_LEVEL)_LIB_FILES))
+
 .PHONY: flow-view-lef flow-view-slow flow-view-fast flow-view-typical
 flow-view-lef: $(FLOW_VIEW_SDC)
-	LEF=$(FLOW_VIEW_DIR)/$(FLOW_VIEW_LEVEL).lef LIBS='$($(FLOW_VIEW_LEVEL)_WC_NLDM_LIB_FILES)' $(FLOW_VIEW_RUN)
+	LEF=$(FLOW_VIEW_DIR)/$(FLOW_VIEW_LEVEL).lef LIBS='$($(FLOW_VIEW_LEVEL)_WC_NLDM_LIB_FILES) $(FLOW_VIEW_MACRO_LIBS)' $(FLOW_VIEW_RUN)
 flow-view-slow: $(FLOW_VIEW_SDC)
-	LIB=$(FLOW_VIEW_DIR)/$(FLOW_VIEW_LEVEL)_slow.lib LIBS='$($(FLOW_VIEW_LEVEL)_WC_NLDM_LIB_FILES)' $(FLOW_VIEW_RUN)
+	LIB=$(FLOW_VIEW_DIR)/$(FLOW_VIEW_LEVEL)_slow.lib LIBS='$($(FLOW_VIEW_LEVEL)_WC_NLDM_LIB_FILES) $(FLOW_VIEW_MACRO_LIBS)' $(FLOW_VIEW_RUN)
 flow-view-fast: $(FLOW_VIEW_SDC)
-	LIB=$(FLOW_VIEW_DIR)/$(FLOW_VIEW_LEVEL)_fast.lib LIBS='$($(FLOW_VIEW_LEVEL)_BC_NLDM_LIB_FILES)' $(FLOW_VIEW_RUN)
+	LIB=$(FLOW_VIEW_DIR)/$(FLOW_VIEW_LEVEL)_fast.lib LIBS='$($(FLOW_VIEW_LEVEL)_BC_NLDM_LIB_FILES) $(patsubst %_slow.lib,%_fast.lib,$(FLOW_VIEW_MACRO_LIBS))' $(FLOW_VIEW_RUN)
 flow-view-typical: $(FLOW_VIEW_SDC)
-	LIB=$(FLOW_VIEW_DIR)/$(FLOW_VIEW_LEVEL)_typical.lib LIBS='$($(FLOW_VIEW_LEVEL)_TC_NLDM_LIB_FILES)' $(FLOW_VIEW_RUN)
+	LIB=$(FLOW_VIEW_DIR)/$(FLOW_VIEW_LEVEL)_typical.lib LIBS='$($(FLOW_VIEW_LEVEL)_TC_NLDM_LIB_FILES) $(patsubst %_slow.lib,%_typical.lib,$(FLOW_VIEW_MACRO_LIBS))' $(FLOW_VIEW_RUN)
 
 # Continuous integration: the partition through global placement, its
 # design checks, the floorplan check and equivalence with the RTL
