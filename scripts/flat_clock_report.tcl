@@ -40,6 +40,12 @@ foreach clock [all_clocks] {
 }
 set dividers [lsort -unique $dividers]
 
+# Count every stage of a divider's ring with the divider, since the stages
+# clock one another from the same early clock
+set divider_prefixes [lsort -unique [lmap divider $dividers {
+  string range $divider 0 [string last . $divider]
+}]]
+
 # Sort the register clock pins by clock and by level
 set sinks {}
 set level_sinks {}
@@ -48,7 +54,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   set instance [get_full_name [get_property $pin instance]]
   dict set register_pin $instance $pin
-  if {$name in $dividers} {
+  set stage 0
+  foreach prefix $divider_prefixes {
+    if {[string first $prefix $instance] == 0} {
+      set stage 1
+    }
+  }
+  if {$name in $dividers || $stage} {
     puts [format "clock: divider %s at %.1f ps" $name [latency $pin]]
     continue
   }
