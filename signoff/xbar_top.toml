@@ -40,8 +40,21 @@ scheme = "reset"
 from = ["core_rst_n", "axil_aresetn", "mgmt_rst_n"]
 reason = "the core, AXI4-Lite and management resets arrive asynchronously and each enters a two-flop synchronizer on core_clk"
 
+# Scan inputs in the functional mode, which have no setup check there
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "a scan flop reads its scan input only with scan_en high, and the functional mode holds scan_en low, so no register samples scan_in; the shift mode times every scan path at 10 ns"
+
 # Lockup latches of the scan chains
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch sits where a scan chain passes from one clock tree to another, so that shift keeps its hold margin"
+
+# AXI4-Lite inputs that the register file does not read
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_awprot*", "axil_arprot*"]
+reason = "the registers are 32-bit words at word addresses, so the two low byte-address bits are ignored, and the protection attributes are accepted and not used, as the interface specification states"
