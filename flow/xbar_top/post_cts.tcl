@@ -29,9 +29,10 @@ proc delay_loads {loads name} {
   estimate_parasitics -placement
 }
 
-# Hang each SRAM on a buffer of its own beside the nearest register leaf
+# Hang each SRAM on a buffer of its own beside the nearest core_clk leaf
 # The new buffer takes the leaf buffer's input, so that the macro's clock
-# pins arrive with the registers. On the leaf itself the two clock pins of
+# pins arrive with the registers. Leaves of the divided clocks are passed
+# over: the nearest leaf to a west-end macro is a mgmt_clk leaf. On the leaf itself the two clock pins of
 # each macro slowed the leaf by about 190 ps, and hold repair then padded
 # every SRAM input.
 set buffer_master [[ord::get_db] findMaster $::env(CLOCK_BUFFER_CELL)]
@@ -46,7 +47,11 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend leaves [list $inst [[$inst findITerm A] getNet] {*}[$inst getLocation]]
+      set sink [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set clocks [lmap clock [get_property $sink clocks] { get_full_name $clock }]
+      if {$clocks eq [list $::env(CLOCK_PORT)]} {
+        lappend leaves [list $inst [[$inst findITerm A] getNet] {*}[$inst getLocation]]
+      }
       break
     }
   }
@@ -88,7 +93,15 @@ foreach inst [$block getInsts] {
   incr hung
 }
 global_connect
-puts "clock: $hung SRAMs hung on buffers of their own beside the register leaves"
+
+# Check that every SRAM clock pin is on core_clk
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(CLOCK_SRAM_MASTER)" *] -filter "name == rclk || name == wclk"] {
+  set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+  if {$clocks ne [list $::env(CLOCK_PORT)]} {
+    utl::error FLW 969 "[get_full_name $pin] is clocked by {$clocks}"
+  }
+}
+puts "clock: $hung SRAMs hung on buffers of their own beside the core_clk leaves"
 estimate_parasitics -placement
 
 # Collect the top's core_clk register clock pins and the partitions' clock pins
