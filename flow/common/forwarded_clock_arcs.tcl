@@ -1,9 +1,10 @@
 # Forwarded clock arcs of a timing view
 
-# write_timing_model gives a clock output no timing group, so the level above
-# could not trace a forwarded clock back to the block's clock input, and its
-# generated clock on that output would start at zero latency. Each forwarded
-# clock output gets one arc from the clock input instead, carrying the
+# write_timing_model gives a clock output no timing group unless the clock
+# reaches it through a block's own arc, so the level above could not trace
+# a forwarded clock back to the block's clock input, and its generated clock
+# on that output would start at zero latency. Each forwarded clock output
+# without a timing group gets one arc from the clock input, carrying the
 # forwarded clock's latency at the port at this corner, midway between early
 # and late, and its slew. The view is written anew in every run, so the arc
 # always comes from the layout that the view describes.
@@ -56,7 +57,8 @@ foreach {port rise fall slew} $arcs {
   }
   set end [string first "\n    \}" $text $start]
   if {[string first "timing()" [string range $text $start $end]] >= 0} {
-    utl::error FLW 973 "the view already gives $port a timing group"
+    puts "views: $port keeps the timing group that the view gives it"
+    continue
   }
   set arc [format {
       timing() {
