@@ -130,3 +130,69 @@ each run that decided something is named in the last column.
      - 0 (drc pass)
      - about 4,600 (67%)
      - Port partition: first whole sign-off run
+   * - 2026-12-20
+     - xbar_port
+     - second sign-off build
+     - final (routed, views), whole sign-off run
+     - +4.4 (sign-off, SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 4,650 (68.5%)
+     - Port partition: second whole sign-off run
+   * - 2026-12-20
+     - xbar_top
+     - d (band 60.48)
+     - global route, ideal clocks
+     - -28
+     - -69
+     - \-
+     - 254
+     - \-
+     - \-
+     - Top: band height and clock tree
+   * - 2026-12-20
+     - xbar_top
+     - 1
+     - global-route repair, stopped
+     - -126 (tree)
+     - -55,151 (tree)
+     - -529 (tree)
+     - 521
+     - \-
+     - \-
+     - Top: routed layout and sign-off runs
+   * - 2026-12-20
+     - xbar_top
+     - 2
+     - final
+     - -21.4
+     - -100.8
+     - \-
+     - 806
+     - 4,988, then 0
+     - \-
+     - Top: routed layout and sign-off runs
+   * - 2026-12-20
+     - xbar_top
+     - 3
+     - final, views, sign-off
+     - -17.7
+     - -153.0
+     - -34.4 (FF, sign-off)
+     - 803
+     - 0
+     - \-
+     - Top: routed layout and sign-off runs
+   * - 2026-12-20
+     - xbar_top
+     - 4
+     - final, views, sign-off
+     - -18.1
+     - -85.6
+     - -32.4 (FF, sign-off)
+     - 791
+     - 0
+     - \-
+     - Top: routed layout and sign-off runs

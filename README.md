@@ -10,59 +10,73 @@ into its ingress port's share of a 36-macro SRAM buffer and serves every
 credited destination from one read through a 512-bit 4x4 crossbar, with a
 32-bit AXI4-Lite register slave and a 128-bit management TLP stream.
 
-![Top level at global placement](runs/images/xbar_top_placed_pins3.png)
+![Routed top level](runs/images/xbar_top_routed_run4.png)
 
-The picture is the top at global placement (run pins3 of the top's trial
-placement record): the four partitions north and south, each port's eight
-buffer macros and its queue macro in the rows between them, and the top's
-logic in the band and the channels.
+The picture is the routed top (run 4 of the record "Top: routed layout and
+sign-off runs"): the four partitions north and south, each port's buffer
+macros and queue macro in the rows between them, and the top's logic and
+its wiring in the 60 um band and the channels.
 
-**Status: not signed off.** Both levels are placed at full size, and the
-partition is also clocked, routed and through a first whole sign-off run. The top's clock tree and routing, the
-whole sign-off runs of both levels, flat timing and coverage are still to
-come, and the items in `signoff/pending` are open. The
-equivalence of the placed partition with its RTL has no answer at present
-and stands open there; CI reports it on every run.
+**Status: not signed off.** Both levels are routed to GDS with their views,
+and each has been through a whole run of the sign-off command. The partition
+ends SIGNOFF OPEN with one open check; the top's run and the open items stand
+in signoff/pending and in the run records. The RTL is frozen (below).
 
 ## Targets
 
-Figures are from the commit named in each row. Timing at placement uses
-ideal clocks and estimated wires at SS (0.63 V, 100 C) with 5% derates and
-30/10 ps uncertainty. Figures that rest on the SRAM's typical-only model
-are estimates.
+Each figure names the run that made it. Timing is at SS (0.63 V, 100 C) with
+5% derates and 30/10 ps uncertainty, and hold also at FF. Figures that rest
+on the SRAM's typical-only model are estimates. The partition's figures come
+from its second whole sign-off run on the layout built at commit 4717911,
+the top's from run 4 of the top's routed runs, built at commit ac156a1.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Line rate, every port each way | at least 63 GB/s | 62.879 GB/s | bench `+test=workload`, commit ab745b0 | open |
-| Multicast rate at each destination | at least 63 GB/s | 62.993 GB/s | bench `+test=multicast`, commit ab745b0 | open |
-| Idle cut-through latency | at most 20 cycles | 12 cycles | bench `+test=latency`, commit ab745b0 | met |
-| Capacity with ideal controllers | 64 GB/s | 63.988 GB/s | bench `+test=capacity`, commit ab745b0 | met |
-| Equivalence of the placed partition with the RTL | proved | no answer within 600 s | CI equivalence step | open |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, commit ab745b0 | met |
-| Partition utilization | 62% | 62.1% after global placement | floorplan check, commit ab745b0 | met at placement |
-| Partition aspect | about 3:1 | 3.000 (147.42 x 49.14 um) | floorplan check, commit ab745b0 | met |
-| Partition setup at placement | at least -50 ps | +6.9 ps (hold +19.6 ps) | partition trial placement record, depth 6 | met |
-| Partition sign-off slack | no negative slack | func setup and hold pass at SS, TT, FF; shift hold -5 ps on 7 inputs | partition's first sign-off record, commit ab745b0 | open |
-| Partition DRC, LVS, gate simulation, equivalence, power and IR drop | pass | pass | partition's first sign-off record, commit ab745b0 | met |
-| Partition mutants (its own draw) | 85% of 30 | 20 of 30 | partition's first sign-off record, commit ab745b0 | open |
-| Partition insertion delay and skew (own clock report, SS) | core_clk 350 ps inside the partition, 100 ps skew, 80 ps at crossings | core_clk 268.8 ps, skew 27.8 ps, crossings 44.5 ps | partition clock-tree and routing record, run 12 | met in the partition |
-| Top setup at placement (own paths) | at least -50 ps | -34 ps on global-route wires | top trial placement record, run pins3 | met |
-| Top channels | at most 10 um | 8.1 um outside and 8.1 um between the partitions | top trial placement record, run pins3 | met |
-| Routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6; top not routed | partition clock-tree and routing record, run 12 | met in the partition |
-| SLVT share | at most 32% of cells | 6.5% of the routed partition's cells | partition clock-tree and routing record, run 12 | met in the partition; top not measured |
-| Insertion delay at the top | core_clk 600 ps, divided 710 ps | no top tree built | | not measured |
-| Skew across the hierarchy | 100 ps in a clock, 80 ps at crossings | no top tree built | | not measured |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition within its 1.0% (sign-off ir pass); top not run | partition's first sign-off record | met in the partition |
-| Global route of the top | no overflow (plan review R12) | 3,898 tracks over (2,178 on M6) | top trial placement record, run pins3 | open |
-| Partition cells | about 24,000 placed | 24,777 placed instances with taps; 19,566 synthesized at commit ab745b0 | partition trial placement record, depth 6 | near plan |
-| Top's own cells | about 18,500 | 48,066 synthesized (9,196 registers) | top synthesis, commit ab745b0 | off the estimate |
+| Line rate, every port each way | at least 63 GB/s | 62.879 GB/s | bench `+test=workload`, sign-off bench | open |
+| Multicast rate at each destination | at least 63 GB/s | 62.993 GB/s | bench `+test=multicast`, sign-off bench | open |
+| Idle cut-through latency | at most 20 cycles | 12 cycles | bench `+test=latency`, sign-off bench | met |
+| Capacity with ideal controllers | 64 GB/s | 63.988 GB/s | bench `+test=capacity` | met |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top's sign-off run, run 4 | met |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | partition's second sign-off record | met |
+| Coverage, lines and branches | 90% | top 99.06% and 97.15%, partition 99.56% and 97.95% | CI | met |
+| Partition setup slack, func SS / TT / FF | no negative slack | +4.4 / +166.2 / +230.5 ps | partition's second sign-off record | met |
+| Partition hold slack, func and shift | no negative slack | func +19.5 ps SS, +5.1 ps FF; shift +14.1 ps SS, +5.1 ps FF | partition's second sign-off record | met |
+| Partition DRC, LVS, equivalence, gate simulation, power, IR | pass | pass (IR 0.44% against 1.0%, 14.19 mW) | partition's second sign-off record | met |
+| Top sign-off timing, func and shift | no negative slack | setup SS -22.4 ps (8 ends, SRAM read into port 1), hold FF -32.4 ps (4 ends, SRAM write from port 2), the partition view's minimum period 1,006.3 ps | top's sign-off run, run 4 | open |
+| Top equivalence with the RTL, structure, crossings | pass | pass | top's sign-off run, run 4 | met |
+| Partition port registers near their mean arrival | 50 ps | the early-clocked divider, 321 ps at SS | partition's second sign-off record | open |
+| Partition utilization | 62% | 62.1% after global placement, 68.5% routed | own target check, partition's second sign-off record | open at the end |
+| Partition outline | about 3:1 | 147.42 x 49.14 um (3.000) | floorplan check | met |
+| Top channels | at most 10 um | 8.1 um outside and between the partitions | own target check, top run 4 | met |
+| Routing layers | M1 to M6 partition, M1 to M7 top | as built | both layouts | met |
+| Top detailed route | no violation | 0 violations | top run 4 | met |
+| Global route of the top | no overflow (plan review R12) | 791 tracks over after the tree, routed clean in detail | top run 4 | open |
+| SLVT share | at most 32% of cells | partition 4.2%, top 0.0%, whole design 2.3% | own target check, top run 4 | met |
+| Insertion delay, flat | core_clk 600 ps, divided 710 ps | core_clk 563.8 ps, port_clk 573.3 ps, cfg_clk 564.1 ps, mgmt_clk 571.9 ps (SS) | own flat clock report, top run 4 | met |
+| Skew, flat | 100 ps in a clock, 80 ps at crossings | core_clk 52.0 ps, port_clk 96.2 ps, crossings 57.0 ps (SS) | own flat clock report, top run 4 | met |
+| Flat timing across the hierarchy | no negative slack | func SS setup -18.1 ps (28 ends), hold -8.4 ps (2); FF hold -32.3 ps (11); shift: see record | own flat timing, top run 4 | open |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.44%; top 13.6% at the north row's SRAMs | partition's second sign-off record, top's sign-off run, run 4 | open at the top |
+| Top LVS | pass | 348 n-wells without a tap in one column inside port 1's outline | top's sign-off run, run 4 | open |
+| Scan shift of every chain | pass | partition 8 chains, top 40 chains (37,572 flops): SCAN PASS | own scan-shift simulation, top run 4 | met |
+| Four-state check | no unknown control output after reset | 62 outputs known | own four-state check | met |
+| Partition cells | about 24,000 placed | 19,566 synthesized, 30,217 routed without fill and taps | partition's second sign-off record | near plan at synthesis |
+| Top's own cells | about 18,500 | 48,188 synthesized, 97,859 routed without fill and taps | top run 4 | off the estimate |
 
 The egress staging depth is 6 beats, chosen by the plan's rule: depth 4
 gave 61.4 GB/s of multicast with the link's ready pattern, depth 6 gives the
 link's rate, and the placed partition at depth 6 lies nearest 24,000 cells
 (run record "Egress staging depth"). The top's own logic is 2.6 times its
-estimate: the chunk tables in flops, the crossbar and the management queues
-make up most of it (see the specification, Departures from the plan).
+estimate at synthesis: the chunk tables in flops, the crossbar and the
+management queues make up most of it (see the specification, Departures from
+the plan). After the tree, about 4,600 hold buffers, the repair and the clock
+delay chains double it.
+
+## RTL freeze
+
+The RTL is frozen at commit ab745b0, the last change to `rtl/`. From here on
+an RTL change needs a reason from a report, a review or a failing test, and
+CI measures coverage on every landing (at least 90% of lines and branches at
+both levels, with no exclusion).
 
 ## Building and testing
 
@@ -73,10 +87,12 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the lock, design, bench and mutant checks of the top, the partition's bench, the partition through global placement with its design checks, floorplan check and equivalence, and the early sign-off of both levels |
+| `make test` | What CI runs: the lock, design, bench, mutant and coverage checks of both levels, the partition through global placement with its design checks, floorplan check and equivalence, and the early sign-off of both levels |
+| `make signoff` | Both levels from a clean checkout to GDS and views, then the sign-off command on each level and the own checks: the partition's clock report, the scan shift of both levels, flat timing and the flat clock report, the target checks and the four-state check. Every check runs, and the target fails at the end if any failed |
+| `make xbar_port-final`, `make xbar_top-final` | One level to GDS, DEF, netlist, SPEF and its LEF and Liberty views, one corner per session |
+| `make flat-timing`, `make flat-clock-report` | Timing and clock insertion and skew across the hierarchy, per mode and corner |
 | `make model` | The two protocol models (outside CI, about six minutes) |
 | `make place` | Both levels through placement |
-| `make xbar_port-place`, `make xbar_top-gpl` | One level through placement |
 
 Make `build/` a link to a folder of your own before a long run; every
 result is rebuilt from committed files.
