@@ -138,7 +138,13 @@ Run 4, ``signoff run signoff/xbar_top.toml --record``::
             fail drop/VDD: 13.635 % (at most 2), 95.4 mV at u_core.g_ingress[1].u_buffer.g_macro[6].u_sram.u_macro (265.972, 172.608)
             fail drop/VSS: 13.402 % (at most 2), 93.8 mV at u_core.g_egress[0].u_queue.u_sram.u_macro (137.252, 172.224)
 
-The DRC check and the clock and constraint audits of this run were still running when these lines were written.
+    PASS  drc          3 of 3 items passed, 3057 s
+
+The run was stopped after 80 minutes to land. The timing audits behind the
+clocks, sdc, constrained and exceptions checks had then run 78 minutes on
+func/SS and shift/SS without a verdict (the partition's took 40 minutes), so
+those checks, and levels, goals and record, gave none. Every other check
+reported, as above.
 
 The setup miss is the SRAM read of port 3's buffer through the crossbar into
 port 1, 22 ps short on 8 endpoints: the plan's known risk that SRAM reads
@@ -152,8 +158,11 @@ wires. One management input, mgmt_rx_eop, lost its port buffer in the
 repair before the tree, ahead of the setting that now keeps port buffers.
 The IR drop of 13.6% falls on the SRAMs of the north row, which reach the
 top's M7 straps through one M6 pair per macro height; the grid needs more M6
-there. The n-well miss lies in a column at x = 234.99 um inside port 1's
-outline, which the partition's own run passed, and is not yet understood.
+there. The n-well miss lists wells in a column at x = 234.99 um, the middle of
+port 1's outline (73.71 um inside the partition), where every row of the
+partition leaves one site empty beside the supply via of its middle strap.
+The partition's own run passed its wells check on the same layout, and why
+the top's run reads it otherwise is not yet found.
 Own checks on run 4
 -------------------
 

@@ -17,10 +17,14 @@ sign-off runs"): the four partitions north and south, each port's buffer
 macros and queue macro in the rows between them, and the top's logic and
 its wiring in the 60 um band and the channels.
 
-**Status: not signed off.** Both levels are routed to GDS with their views,
-and each has been through a whole run of the sign-off command. The partition
-ends SIGNOFF OPEN with one open check; the top's run and the open items stand
-in signoff/pending and in the run records. The RTL is frozen (below).
+**Status: not signed off.** Both levels are routed to GDS with their views.
+The partition's whole sign-off run ends SIGNOFF OPEN, with one open check
+(the port-register alignment of its early-clocked divider). The top's run on
+the same partition reported every check but the timing audits behind its
+clocks and constraint checks, which gave no verdict in 78 minutes; it fails
+slack by 22 and 32 ps on a few SRAM paths, static IR drop and one LVS check.
+The open items stand in signoff/pending and in the run records. The RTL is
+frozen (below).
 
 ## Targets
 
