@@ -850,6 +850,12 @@ and clock leave the outer edge together. Its arrival at the pin is held within
 100 ps of the tx registers' clock. Skew is checked flat across the
 hierarchy.
 
+As built, the partition's core tree takes 347 to 375 ps at SS, over its
+350 ps share, because its root is delayed to meet the divided tree at the
+crossing registers. The top therefore reaches the partition pins in about
+208 ps, under its 250 ps share, and the flat insertion delay of core_clk is
+at most 564 ps at SS (run record "Top: routed layout and sign-off runs").
+
 Resets
 ======
 
