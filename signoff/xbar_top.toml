@@ -2,7 +2,7 @@
 
 include = "signoff/xbar_top.limits.toml"
 design = "designs/xbar_top.json"
-patience = 3
+patience = 6
 
 [files]
 synth = "build/xbar_top/synth/netlist.v"
