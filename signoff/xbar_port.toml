@@ -42,6 +42,11 @@ name = ["port_clk"]
 modes = ["func"]
 output_ns = [0.1, 0.9]
 
+# The divider launches the forwarded clock, and so starts a port path
+[[timing.offset]]
+name = ["u_divider.stages*"]
+reason = "the port_clk divider is clocked from the partition's first core_clk buffer, ahead of the tree, so that the divided tree can reach the crossing registers at core_clk's arrival (plan review R11); it launches the forwarded port_clk, which is timed at its port as data of core_clk, and its early clock is the design's, not skew"
+
 # Beats from the crossbar, combinational from the buffer macros
 [[timing.port]]
 name = ["xbar_data*"]

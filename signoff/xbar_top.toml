@@ -58,3 +58,8 @@ reason = "a lockup latch sits where a scan chain passes from one clock tree to a
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_awprot*", "axil_arprot*"]
 reason = "the registers are 32-bit words at word addresses, so the two low byte-address bits are ignored, and the protection attributes are accepted and not used, as the interface specification states"
+
+# The dividers launch the forwarded clocks, and so start port paths
+[[timing.offset]]
+name = ["u_reset_control.u_cfg_divider.stages*", "u_reset_control.u_mgmt_divider.stages*"]
+reason = "the cfg_clk and mgmt_clk dividers are clocked at the core_clk port, ahead of the tree, so that the divided trees can reach their registers at core_clk's arrival; they launch the forwarded cfg_clk and mgmt_clk, which are timed at their ports as data of core_clk, and their early clock is the design's, not skew"

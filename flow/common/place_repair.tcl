@@ -2,6 +2,9 @@
 
 # Repair setup only. Hold waits for the clock tree, and detailed placement
 # legalizes what repair moved or added.
+# Keep every port's buffer: sign-off wants one at each port, and setup
+# repair here took the top's mgmt_rx_eop buffer away (top run 4).
+set_opt_config -keep_port_buffers 1
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 report_worst_slack -max

@@ -100,11 +100,14 @@ export CLOCK_FORWARDED_LAG = 0
 # Repair after the tree
 # The flow's own repair would run before the constraints are read again, so
 # the hook repairs instead. The hold margin covers flat timing at the top,
-# which read hold inside a block a few ps worse than the block alone.
+# which read hold inside a block a few ps worse than the block alone. The
+# setup margin covers the partition's timing view, whose minimum period of
+# core_clk read 1,006.3 ps where the partition's own sign-off read +4.4 ps of
+# slack (second sign-off run).
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_DELAY_CELLS = HB*_ASAP7_75t_*
 export HOLD_SLACK_MARGIN = 3
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
 
 # Clock targets, in ps, checked by the clock report. The partition's part of
 # the insertion delay is 350 ps for core_clk and 460 ps for port_clk (710 ps
