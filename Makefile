@@ -77,16 +77,20 @@ test:
 scan-shift-port: $(xbar_port_WORK)/views/xbar_port.v
 	scripts/scan_shift.sh $< $(BUILD)/scan/xbar_port
 
-# Sign-off of every level from a clean checkout, partition first. Every
-# check runs, and the target fails at the end if any of them failed.
-SIGNOFF_CHECKS = xbar_port-clock-report scan-shift-port signoff-run-port \
+# Sign-off of every level from a clean checkout, partition first. The top's
+# clock tree reads the partition's clock report, so that report comes before
+# the top's layout; its own verdict counts with the checks. Every check runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF_CHECKS = scan-shift-port signoff-run-port \
   flat-timing flat-clock-report scan-shift-top target-checks four-state signoff-run-top
 
 .PHONY: signoff signoff-run-port signoff-run-top
 signoff:
 	$(MAKE) xbar_port-final
-	$(MAKE) xbar_top-final
 	status=0; \
+	$(MAKE) xbar_port-clock-report || { echo "signoff: xbar_port-clock-report FAILED"; status=1; }; \
+	test -s $(xbar_port_WORK)/reports/clock_6_final_slow.txt || exit 1; \
+	$(MAKE) xbar_top-final || exit 1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \

@@ -121,8 +121,16 @@ export FLOW_SHIFT_SDC_FILE = $(TOP_DIR)/constraints/xbar_top_shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_DELAY_CELLS = HB*_ASAP7_75t_*
 export HOLD_SLACK_MARGIN = 3
-export SETUP_SLACK_MARGIN = 0
+# Setup repair after the tree ended at +2.7 ps and the routed layout at
+# -18.1 ps (top run 4), so the repair keeps 30 ps in hand.
+export SETUP_SLACK_MARGIN = 30
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_global_route.tcl
+# Hold misses that repair leaves after global route get a delay cell ahead of
+# the load where setup has room (see the hook)
+export HOLD_MEND_CELL = HB4xp67_ASAP7_75t_R
+export HOLD_MEND_EXTRA = 5
+export HOLD_MEND_SETUP_KEEP = 100
+export HOLD_MEND_ROUNDS = 4
 # The flow's own repair after global routing ran for over 20 minutes in its
 # first step, buffering for slew on global-route wires, without printing a
 # row, in two runs. Setup is repaired after the tree and hold by the hook.

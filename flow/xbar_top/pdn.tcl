@@ -23,14 +23,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the V6 cuts 78 nm apart, as pdngen's 34 nm breaks the cut spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAM grid: M5 over the M4 supply stripes, one sparse M6 pair per macro height
-# Its halo spans the pin channels, which hold no rows, so that the standard-cell
-# straps leave M6 there to the crossbar.
-set channel_halo [expr {$::env(TOP_PIN_CHANNEL) / 2}]
+# SRAM grid: M5 over the M4 supply stripes and four M6 pairs per macro height,
+# under the M7 straps. A halo that reached into the pin channels left the
+# grid cut off, with some macros joined to M7 by no via at all and a drop of
+# 13.6% at the north row (top run 4); with the halo at one row, every macro
+# has at least four M6-M7 vias on each net.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo [list $channel_halo 0.54 $channel_halo 0.54]
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 33.6 -offset 16.4
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 8.4 -offset 4.2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
