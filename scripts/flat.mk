@@ -29,6 +29,7 @@ FLAT_SDC_func ?= $(filter %_func.sdc,$($(FLAT_TOP)_MODE_SDC_FILES))
 FLAT_SDC_shift ?= $(filter %_shift.sdc,$($(FLAT_TOP)_MODE_SDC_FILES))
 FLAT_CLOCKS_func_xbar_top = $(FLAT_SCRIPTS)/flat_clocks.tcl
 FLAT_EXCEPTIONS_func_xbar_top = $(FLAT_SCRIPTS)/flat_exceptions.tcl
+FLAT_EXCEPTIONS_shift_xbar_top = $(FLAT_SCRIPTS)/flat_exceptions_shift.tcl
 FLAT_CLOCKS_func ?= $(FLAT_CLOCKS_func_$(FLAT_TOP))
 FLAT_CLOCKS_shift ?= $(FLAT_CLOCKS_shift_$(FLAT_TOP))
 FLAT_EXCEPTIONS_func ?= $(FLAT_EXCEPTIONS_func_$(FLAT_TOP))

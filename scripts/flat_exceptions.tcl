@@ -23,3 +23,10 @@ foreach port {0 1 2 3} {
   set_multicycle_path 2 -setup -end -from $port_clocks -to $slot_return_registers
   set_multicycle_path 1 -hold -end -from $port_clocks -to $slot_return_registers
 }
+
+# Keep the partitions' asynchronous port reset
+# Each copy takes port_rst_n into its own two-flop synchronizer; the
+# partition's constraints bound that input by set_max_delay and give it no
+# hold check, and its timing view has none, so the top's check of the same
+# path stays as the partition left it.
+set_false_path -hold -from [get_ports {p0_rst_n p1_rst_n p2_rst_n p3_rst_n}]
