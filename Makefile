@@ -82,7 +82,7 @@ scan-shift-port: $(xbar_port_WORK)/views/xbar_port.v
 # the top's layout; its own verdict counts with the checks. Every check runs,
 # and the target fails at the end if any of them failed.
 SIGNOFF_CHECKS = scan-shift-port signoff-run-port \
-  flat-timing flat-clock-report scan-shift-top target-checks four-state signoff-run-top
+  flat-timing flat-clock-report scan-shift-top target-checks wells-top four-state signoff-run-top
 
 .PHONY: signoff signoff-run-port signoff-run-top
 signoff:

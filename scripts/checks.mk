@@ -25,3 +25,10 @@ target-checks: $(xbar_port_WORK)/6_final.def $(xbar_top_WORK)/6_final.def
 .PHONY: four-state
 four-state:
 	tools/xcheck.sh
+
+# N-well taps of the top's GDS with the partitions flattened in, which stands
+# in for the sign-off command's wells item at the top (see the pending list)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: wells-top
+wells-top: $(xbar_top_RESULTS)/6_final.gds
+	$(KLAYOUT_PYTHON) scripts/check_wells.py $<
