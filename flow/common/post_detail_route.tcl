@@ -1,0 +1,103 @@
+# Hold ECO on the routed layout
+#
+# Hold repair runs on global-route wires, and sign-off reads hold on the
+# extracted layout; the partition's run 5 lost up to 2.8 ps that way on four
+# endpoints. This stage extracts the routed layout, reads both modes at both
+# corners, and puts a delay cell ahead of each load that misses hold by less
+# than ECO_HOLD_TARGET, where that endpoint keeps ECO_HOLD_SETUP_KEEP of setup
+# slack. The new cells are legalized, every net whose pins were added or moved
+# loses its wires, and those nets are routed again. Times are in ps.
+
+if {![info exists ::env(ECO_HOLD_CELL)] || $::env(ECO_HOLD_CELL) eq ""} {
+  return
+}
+
+# Both modes, with the tree built
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FLOW_SDC_FILE)
+read_sdc -mode shift $::env(FLOW_SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  define_scene eco_shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+
+# Parasitics of the routed layout, for every scene
+proc eco_extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+eco_extract
+
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+set eco_cell [lindex [get_lib_cells $::env(ECO_HOLD_CELL)] 0]
+set block [ord::get_db_block]
+global_route -start_incremental
+set inserted {}
+set kept 0
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_TARGET)] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]
+      || [get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_KEEP)} {
+    incr kept
+    continue
+  }
+  set before [get_property $pin slack_min]
+  lappend inserted [insert_buffer -buffer_cell $eco_cell -load_pins $pin \
+    -buffer_name eco_hold -net_name eco_hold]
+  puts [format "eco: delay cell ahead of %s, hold slack %.1f ps" [get_full_name $pin] $before]
+}
+puts "eco: [llength $inserted] delay cells, $kept misses left for lack of setup slack or at ports"
+if {![llength $inserted]} {
+  global_route -end_incremental
+  return
+}
+
+# Legalize the new cells, and note every cell that moved
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+# and the nets of the new cells: the load's old net lost a pin
+foreach inst $inserted {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route the touched nets again
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+# with the stage's own arguments
+detailed_route {*}$::all_args
+
+# Report hold again on the new wires
+eco_extract
+report_worst_slack -min
+report_worst_slack -max
