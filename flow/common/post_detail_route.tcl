@@ -5,7 +5,7 @@
 # endpoints. This stage extracts the routed layout, reads both modes at both
 # corners, and puts a delay cell ahead of each load that misses hold by less
 # than ECO_HOLD_TARGET, where that endpoint keeps ECO_HOLD_SETUP_KEEP of setup
-# slack. The new cells are legalized, every net whose pins were added or moved
+# slack; one round, so each cell must cover its miss. The new cells are legalized, every net whose pins were added or moved
 # loses its wires, and those nets are routed again. Times are in ps.
 
 if {![info exists ::env(ECO_HOLD_CELL)] || $::env(ECO_HOLD_CELL) eq ""} {
@@ -34,6 +34,11 @@ eco_extract
 
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set eco_cell [lindex [get_lib_cells $::env(ECO_HOLD_CELL)] 0]
+# A level may name a longer delay cell for misses below ECO_HOLD_BIG_BELOW
+set eco_big_cell ""
+if {[info exists ::env(ECO_HOLD_BIG_CELL)] && $::env(ECO_HOLD_BIG_CELL) ne ""} {
+  set eco_big_cell [lindex [get_lib_cells $::env(ECO_HOLD_BIG_CELL)] 0]
+}
 set block [ord::get_db_block]
 global_route -start_incremental
 set inserted {}
@@ -47,7 +52,11 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
     continue
   }
   set before [get_property $pin slack_min]
-  lappend inserted [insert_buffer -buffer_cell $eco_cell -load_pins $pin \
+  set cell $eco_cell
+  if {$eco_big_cell ne "" && $before < $::env(ECO_HOLD_BIG_BELOW)} {
+    set cell $eco_big_cell
+  }
+  lappend inserted [insert_buffer -buffer_cell $cell -load_pins $pin \
     -buffer_name eco_hold -net_name eco_hold]
   puts [format "eco: delay cell ahead of %s, hold slack %.1f ps" [get_full_name $pin] $before]
 }

@@ -131,6 +131,15 @@ export HOLD_MEND_CELL = HB4xp67_ASAP7_75t_R
 export HOLD_MEND_EXTRA = 5
 export HOLD_MEND_SETUP_KEEP = 100
 export HOLD_MEND_ROUNDS = 4
+# Hold ECO after detailed routing, on extracted wires (see the hook): the
+# write-data inputs of an SRAM missed hold by 32 ps at the fast corner after
+# routing (top run 4), which the longer delay cell covers
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/post_detail_route.tcl
+export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+export ECO_HOLD_BIG_CELL = HB4xp67_ASAP7_75t_R
+export ECO_HOLD_BIG_BELOW = -8
+export ECO_HOLD_TARGET = 3
+export ECO_HOLD_SETUP_KEEP = 100
 # The flow's own repair after global routing ran for over 20 minutes in its
 # first step, buffering for slew on global-route wires, without printing a
 # row, in two runs. Setup is repaired after the tree and hold by the hook.
