@@ -5,8 +5,9 @@
 # endpoints. This stage extracts the routed layout, reads both modes at both
 # corners, and puts a delay cell ahead of each load that misses hold by less
 # than ECO_HOLD_TARGET, where that endpoint keeps ECO_HOLD_SETUP_KEEP of setup
-# slack; one round, so each cell must cover its miss. The new cells are legalized, every net whose pins were added or moved
-# loses its wires, and those nets are routed again. Times are in ps.
+# slack, in one round, so that each cell must cover its miss. The new cells
+# are legalized, every net whose pins were added or moved loses its wires, and
+# those nets are routed again. Times are in ps.
 
 if {![info exists ::env(ECO_HOLD_CELL)] || $::env(ECO_HOLD_CELL) eq ""} {
   return
