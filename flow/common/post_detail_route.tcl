@@ -42,8 +42,39 @@ if {[info exists ::env(ECO_HOLD_BIG_CELL)] && $::env(ECO_HOLD_BIG_CELL) ne ""} {
 }
 set block [ord::get_db_block]
 global_route -start_incremental
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 set inserted {}
 set kept 0
+
+# Forwarded clocks balanced by hand
+# A level may list forwarded clock ports whose hold check against the core
+# registers needs one more delay cell ahead of the port buffer; the figures
+# that call for it are the level's, timed one corner at a time.
+if {[info exists ::env(ECO_FORWARDED_PORTS)] && $::env(ECO_FORWARDED_PORTS) ne ""} {
+  set forwarded_cell [lindex [get_lib_cells $::env(ECO_FORWARDED_CELL)] 0]
+  foreach port_name $::env(ECO_FORWARDED_PORTS) {
+    set port_net [get_nets -of_objects [get_ports $port_name]]
+    set driver [get_pins -of_objects $port_net -filter "direction == output"]
+    set driver_input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $driver_input] != 1} {
+      utl::error FLW 972 "the forwarded clock port $port_name has no port buffer"
+    }
+    lappend inserted [insert_buffer -buffer_cell $forwarded_cell -load_pins $driver_input \
+      -buffer_name eco_forwarded -net_name eco_forwarded]
+    puts "eco: delay cell ahead of the port buffer of $port_name"
+  }
+}
+
+# Setup by sizing alone, where a level asks for it
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "size,vt_swap" \
+    -skip_pin_swap -skip_gate_cloning -skip_last_gasp -verbose
+}
+
+# Hold by delay cells ahead of the loads
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
                 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_TARGET)] {
   set pin [get_property $path endpoint]
@@ -62,7 +93,15 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
   puts [format "eco: delay cell ahead of %s, hold slack %.1f ps" [get_full_name $pin] $before]
 }
 puts "eco: [llength $inserted] delay cells, $kept misses left for lack of setup slack or at ports"
-if {![llength $inserted]} {
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "eco: $resized cells resized"
+if {![llength $inserted] && !$resized} {
   global_route -end_incremental
   return
 }
@@ -77,6 +116,18 @@ set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+# and the nets of every cell that changed its master
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

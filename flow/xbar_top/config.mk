@@ -140,6 +140,16 @@ export ECO_HOLD_BIG_CELL = HB4xp67_ASAP7_75t_R
 export ECO_HOLD_BIG_BELOW = -8
 export ECO_HOLD_TARGET = 3
 export ECO_HOLD_SETUP_KEEP = 100
+# Run 5's routed layout, timed one corner at a time, left the forwarded
+# clocks' hold check against the core registers at -9.5 ps (SS), -16.3 ps
+# (TT) and -8.8 ps (FF) at worst, with the controller outputs' hold against
+# them at +19.0 ps (FF): one HB1xp67 ahead of each port buffer brought the
+# ports to +1.0 ps (TT) and the outputs to +4.0 ps (FF) in a trial. mgmt_clk
+# met its check without one. Three xbar_data inputs of port 1 missed setup by
+# up to 4.5 ps (SS), which sizing takes on.
+export ECO_FORWARDED_PORTS = p0_port_clk p1_port_clk p2_port_clk p3_port_clk cfg_clk
+export ECO_FORWARDED_CELL = HB1xp67_ASAP7_75t_R
+export ECO_SETUP_MARGIN = 10
 # The flow's own repair after global routing ran for over 20 minutes in its
 # first step, buffering for slew on global-route wires, without printing a
 # row, in two runs. Setup is repaired after the tree and hold by the hook.
