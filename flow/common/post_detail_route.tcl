@@ -13,14 +13,10 @@ if {![info exists ::env(ECO_HOLD_CELL)] || $::env(ECO_HOLD_CELL) eq ""} {
   return
 }
 
-# Both modes, with the tree built
+# The functional mode first, with the tree built
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FLOW_SDC_FILE)
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  define_scene eco_shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
-}
 
 # Parasitics of the routed layout, for every scene
 proc eco_extract {} {
@@ -32,6 +28,8 @@ proc eco_extract {} {
   file delete $spef
 }
 eco_extract
+set eco_spef $::env(RESULTS_DIR)/5_2_route_eco_first.spef
+write_spef $eco_spef
 
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set eco_cell [lindex [get_lib_cells $::env(ECO_HOLD_CELL)] 0]
@@ -73,6 +71,17 @@ if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "size,vt_swap" \
     -skip_pin_swap -skip_gate_cloning -skip_last_gasp -verbose
 }
+
+# Both modes for hold. Setup repair above sees the functional mode alone:
+# in scan shift the forwarded clocks are timed as data against the half cycle
+# (see the shift constraints), which it would chase.
+read_sdc -mode shift $::env(FLOW_SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  define_scene eco_shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+read_spef $eco_spef
+file delete $eco_spef
 
 # Hold by delay cells ahead of the loads
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 \

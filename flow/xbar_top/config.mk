@@ -144,10 +144,11 @@ export ECO_HOLD_SETUP_KEEP = 100
 # clocks' hold check against the core registers at -9.5 ps (SS), -16.3 ps
 # (TT) and -8.8 ps (FF) at worst, with the controller outputs' hold against
 # them at +19.0 ps (FF): one HB1xp67 ahead of each port buffer brought the
-# ports to +1.0 ps (TT) and the outputs to +4.0 ps (FF) in a trial. mgmt_clk
-# met its check without one. Three xbar_data inputs of port 1 missed setup by
-# up to 4.5 ps (SS), which sizing takes on.
-export ECO_FORWARDED_PORTS = p0_port_clk p1_port_clk p2_port_clk p3_port_clk cfg_clk
+# ports to +1.4 ps (TT) and the outputs to +3.6 ps (FF). mgmt_clk, which met
+# its functional check without one, then missed by 7.7 ps in scan shift (TT).
+# Three xbar_data inputs of port 1 missed setup by up to 4.5 ps (SS), which
+# sizing takes on in the functional mode.
+export ECO_FORWARDED_PORTS = p0_port_clk p1_port_clk p2_port_clk p3_port_clk cfg_clk mgmt_clk
 export ECO_FORWARDED_CELL = HB1xp67_ASAP7_75t_R
 export ECO_SETUP_MARGIN = 10
 # The flow's own repair after global routing ran for over 20 minutes in its
