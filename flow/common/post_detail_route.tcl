@@ -66,54 +66,6 @@ if {[info exists ::env(ECO_FORWARDED_PORTS)] && $::env(ECO_FORWARDED_PORTS) ne "
   }
 }
 
-# SRAM clocks taken one level up the tree
-# A level may list SRAMs whose reads into the partitions miss setup while the
-# paths into them have room: each SRAM's own clock buffer then takes its
-# input from ahead of the leaf buffer that fed it, which clocks the SRAM
-# about one buffer level earlier.
-set rewired {}
-if {[info exists ::env(ECO_SRAM_EARLY)] && $::env(ECO_SRAM_EARLY) ne ""} {
-  # The database keeps the brackets of instance names escaped
-  set srams {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(CLOCK_SRAM_MASTER)} {
-      dict set srams [string map {\\ ""} [$inst getName]] $inst
-    }
-  }
-  foreach name $::env(ECO_SRAM_EARLY) {
-    if {![dict exists $srams $name]} {
-      utl::error FLW 973 "no SRAM $name"
-    }
-    set sram [dict get $srams $name]
-    set sram_net [[$sram findITerm rclk] getNet]
-    set sram_buffer ""
-    foreach iterm [$sram_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set sram_buffer [$iterm getInst]
-      }
-    }
-    if {$sram_buffer eq "" || ![string match sram_clock_buffer_* [$sram_buffer getName]]} {
-      utl::error FLW 974 "$name/rclk is not driven by an SRAM clock buffer"
-    }
-    set buffer_input [$sram_buffer findITerm A]
-    set leaf_net [$buffer_input getNet]
-    set leaf ""
-    foreach iterm [$leaf_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set leaf [$iterm getInst]
-      }
-    }
-    if {$leaf eq ""} {
-      utl::error FLW 975 "the clock of [$sram_buffer getName] has no driver"
-    }
-    set upper_net [[$leaf findITerm A] getNet]
-    $buffer_input disconnect
-    $buffer_input connect $upper_net
-    lappend rewired $leaf_net $upper_net
-    puts "eco: [$sram_buffer getName] of $name moved from [$leaf_net getName] to [$upper_net getName], ahead of [$leaf getName]"
-  }
-}
-
 # Setup by sizing alone, where a level asks for it
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "size,vt_swap" \
@@ -158,7 +110,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $resized cells resized"
-if {![llength $inserted] && !$resized && ![llength $rewired]} {
+if {![llength $inserted] && !$resized} {
   global_route -end_incremental
   return
 }
@@ -192,10 +144,6 @@ foreach inst [$block getInsts] {
       }
     }
   }
-}
-# and the clock nets that an SRAM clock buffer left or joined
-foreach net $rewired {
-  dict set touched [$net getName] $net
 }
 # and the nets of the new cells: the load's old net lost a pin
 foreach inst $inserted {

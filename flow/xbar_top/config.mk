@@ -151,12 +151,6 @@ export ECO_HOLD_SETUP_KEEP = 100
 export ECO_FORWARDED_PORTS = p0_port_clk p1_port_clk p2_port_clk p3_port_clk cfg_clk mgmt_clk
 export ECO_FORWARDED_CELL = HB1xp67_ASAP7_75t_R
 export ECO_SETUP_MARGIN = 10
-# Sizing found no gain on those reads, all from port 3's buffer macros 0 to 6,
-# whose reads had at most 12.1 ps of setup slack while the paths into them
-# had at least 102.5 ps (run 5, SS): those macros' clock buffers take their
-# input one level up the tree, which moved macro 6's clock from 580.8 to
-# 530.0 ps in a trial.
-export ECO_SRAM_EARLY = $(foreach m,0 1 2 3 4 5 6,u_core.g_ingress[3].u_buffer.g_macro[$(m)].u_sram.u_macro)
 # The flow's own repair after global routing ran for over 20 minutes in its
 # first step, buffering for slew on global-route wires, without printing a
 # row, in two runs. Setup is repaired after the tree and hold by the hook.
