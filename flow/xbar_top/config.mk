@@ -81,6 +81,8 @@ export SCAN_ENABLE_FANOUT = 24
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/keep_port_buffers.tcl
+export PRE_RESIZE_TCL = $(FLOW_COMMON)/keep_port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
