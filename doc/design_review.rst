@@ -311,6 +311,20 @@ Findings
        the shift mode, which times every scan path at 10 ns.
      - the top's sign-off timing in both modes, and the scan shift
        simulation of the top
+   * - R26
+     - The forwarded clocks' hold check against the core registers and the
+       controller outputs' hold check against the forwarded clocks leave a
+       window of 10.2 ps at FF and 17.9 ps at TT for port 0 (top run 5),
+       where the plan gave each forwarded clock 100 ps of lag. The tree
+       hook, timing several corners in one session, read 94 to 107 ps of
+       lag where the routed layout, one corner at a time, read about
+       -9 ps.
+     - serious
+     - One delay cell ahead of each forwarded clock's port buffer, chosen
+       by hand from single-corner timing of the routed layout, sits near
+       the middle of the window; the margins left are 1.4 ps (TT) and
+       3.6 ps (FF).
+     - the top's sign-off timing at every corner, and flat timing
 
 Found sound
 ===========
@@ -320,5 +334,5 @@ partition area and its 3:1 outline, the pins on the outer and inner edges,
 the macro row widths and pin channels, the read path from SRAM to staging at
 SS with balanced clocks, the idle latency, the sizes of the queues and
 management queues, the 3-bit copy count, the I/O budgets through one top
-buffer, the output hold of the forwarded clocks with matched buffers, and the
-IR split.
+buffer, and the IR split. The output hold of the forwarded clocks with
+matched buffers, which the review first found sound, is narrow (R26).

@@ -196,3 +196,25 @@ each run that decided something is named in the last column.
      - 0
      - \-
      - Top: routed layout and sign-off runs
+   * - 2026-12-20
+     - xbar_port
+     - 5 (hold ECO)
+     - final (routed, views), whole sign-off run
+     - +24.7 (sign-off, SS)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+     - 4,767 (70.2%)
+     - Partition run 5 and top run 5: repairs, ECO and sign-off
+   * - 2026-12-20
+     - xbar_top
+     - 5 (ECO)
+     - final, views, whole sign-off run
+     - -13.0 (sign-off, SS)
+     - -18.5
+     - met at every corner (sign-off)
+     - 459
+     - 0
+     - \-
+     - Partition run 5 and top run 5: repairs, ECO and sign-off
