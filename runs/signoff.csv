@@ -2,17 +2,17 @@ name,figure,value
 xbar_port,bench_idle_latency_cycles,12
 xbar_port,bench_line_rate_gbyte_s,62.879
 xbar_port,bench_multicast_rate_gbyte_s,62.993
-xbar_port,cell_area_um2,4650.2
+xbar_port,cell_area_um2,4767.08
 xbar_port,core_area_um2,6824.31
 xbar_port,die_area_um2,7244.22
 xbar_port,excepted_endpoints,8
 xbar_port,exceptions,9
-xbar_port,hold_slack_ns,0.005064
+xbar_port,hold_slack_ns,0.001406
 xbar_port,max_delays_ns,1
 xbar_port,multicycles,3
 xbar_port,period_ns,1
-xbar_port,power_mw,14.1904
-xbar_port,setup_slack_ns,0.004439
+xbar_port,power_mw,14.5384
+xbar_port,setup_slack_ns,0.024711
 xbar_port,synth_cells,19566
 xbar_port,timed_endpoints,38711
-xbar_port,wire_length_um,201444
+xbar_port,wire_length_um,201929
