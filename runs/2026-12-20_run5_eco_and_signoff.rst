@@ -201,9 +201,63 @@ and a trial shared the machine; its audits had not finished. It had found
 what the complete run below finds, and four items that failed only because
 their rows named misses that run 5 no longer has (minimum period, hold at TT
 and FF, IR drop), which the list has since dropped. The complete run, alone
-on the machine with the pending list of commit 1937d22 (under way)::
+on the machine with the pending list of commit 1937d22 (113 min 17 s)::
 
-    (the complete run was under way)
+    OPEN  electrical   12 of 13 items passed, 554 s
+            fail port_buffers: 5 ports meet logic with no buffer or pad between: mgmt_rx_data[121], mgmt_rx_data[20], mgmt_rx_data[39], mgmt_rx_data[48], mgmt_rx_data[61]
+    OPEN  slack        35 of 36 items passed, 557 s
+            fail setup/func/SS: -0.012982 ns (at least 0), u_core.g_ingress[3].u_buffer.g_macro[6].u_sram.u_macro/rdata_out[16] to u_port1/xbar_data[400]; 3 of 27930 endpoints miss, by 0.01848 ns in all
+    PASS  gatesim      24 of 24 items passed, 717 s
+    PASS  mutants      2 of 2 items passed, 908 s
+    OPEN  lvs          6 of 7 items passed, 1356 s
+            fail wells: 348 n-wells reach no tap (fill every row): 234.99,213.3 um, 234.99,195.48 um, ...
+    PASS  ir           2 of 2 items passed, 1372 s
+    PASS  drc          3 of 3 items passed, 2192 s
+    PASS  exceptions   3 of 3 items passed, 6765 s
+    PASS  clocks       22 of 22 items passed, 6765 s
+    PASS  constrained  19 of 19 items passed, 6766 s
+    PASS  sdc          20 of 20 items passed, 6779 s
+    PASS  levels       1 of 1 items passed, 0 s
+            build/signoff/xbar_port/report.json says PASS
+    OPEN  goals        1 of 3 items passed, 0 s
+    SIGNOFF OPEN xbar_top (not signed off): 25 passed; open: lvs, slack, electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 4 (stopped)
+     - Run 5
+   * - Setup slack, func SS / TT / FF
+     - -22.4 ps SS
+     - -13.0 / +187.3 / +247.7 ps
+   * - Hold slack, func SS / TT / FF
+     - -6.1 ps TT, -32.4 ps FF
+     - +27.1 / +12.7 / +3.7 ps
+   * - Hold slack, shift SS / TT / FF
+     - -6.1 ps TT, -32.4 ps FF
+     - +20.3 / +18.0 / +6.6 ps
+   * - Minimum period of the partitions' view
+     - 1,006.3 ps
+     - met (976.3 ps)
+   * - Static IR drop
+     - 13.6% VDD, 13.4% VSS
+     - 0.98% VDD, 1.00% VSS (limit 2.0%)
+   * - Port registers near their mean (SS)
+     - no verdict
+     - core_clk 10.3 ps, cfg_clk 2.0 ps, mgmt_clk 8.6 ps
+   * - Mutants caught
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - Cells placed and routed (top's own, without fill and taps), cell area, utilization
+     - 97,859 routed
+     - 83,576 placed, 94,148 routed, 11,681 um2, 65.5%
+
+The n-well item lists every n-well of the four partitions (348 = 4 x 87, each
+named at its middle): it reads the partitions' wells from their GDS but not
+their tap cells, while the partition's own run passes the same item. The own
+check of the top's GDS with the partitions flattened in finds a tap on each
+of the 884 merged n-wells. It stays open as a ``tool:`` row.
 
 The setup misses are SRAM reads of port 3's buffer into port 1 (worst path,
 SS, in ns)::

@@ -216,5 +216,5 @@ each run that decided something is named in the last column.
      - met at every corner (sign-off)
      - 459
      - 0
-     - \-
+     - 11,681 (65.5%)
      - Partition run 5 and top run 5: repairs, ECO and sign-off

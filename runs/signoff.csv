@@ -16,3 +16,20 @@ xbar_port,setup_slack_ns,0.024711
 xbar_port,synth_cells,19566
 xbar_port,timed_endpoints,38711
 xbar_port,wire_length_um,201929
+xbar_top,bench_idle_latency_cycles,12
+xbar_top,bench_line_rate_gbyte_s,62.879
+xbar_top,bench_multicast_rate_gbyte_s,62.993
+xbar_top,cell_area_um2,11681.4
+xbar_top,core_area_um2,77668.6
+xbar_top,die_area_um2,78885
+xbar_top,excepted_endpoints,17513
+xbar_top,exceptions,10
+xbar_top,hold_slack_ns,0.003704
+xbar_top,max_delays_ns,2
+xbar_top,multicycles,3
+xbar_top,period_ns,1
+xbar_top,power_mw,350.659
+xbar_top,setup_slack_ns,-0.012982
+xbar_top,synth_cells,48026
+xbar_top,timed_endpoints,65068
+xbar_top,wire_length_um,1.17874e+06

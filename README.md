@@ -19,7 +19,7 @@ logic and its wiring in the 60 um band and the channels.
 
 **Status: not signed off.** Both levels are routed to GDS with their views,
 and each has a complete sign-off run in both modes on its final layout.
-The partition's run ends SIGNOFF PASS, every one of its 26 checks passed. The top's run, with every check reporting, ends without a verdict in this commit: the one run on this layout that finished its other checks was killed by the machine's out-of-memory killer before its timing audits ended (see the run record), and a second run was under way.
+The partition's run ends SIGNOFF PASS, every one of its 26 checks passed. The top's run, with every check reporting, ends SIGNOFF OPEN: 25 checks passed, among them clocks, constraints, exceptions, DRC, IR and levels, and four are open on the pending list: slack (setup -13.0 ps at SS on three SRAM reads into port 1), electrical (five management inputs without a port buffer), lvs (the wells item, which does not see the taps inside the hardened partitions; a `tool:` row, with the project's own n-well check standing in) and goals (the two rate goals).
 The open items stand in signoff/pending and in the run records. The RTL is
 frozen (below).
 
@@ -41,7 +41,7 @@ on (commit 9b08d2a).
 | Multicast rate at each destination | at least 63 GB/s | 62.993 GB/s | bench `+test=multicast`, sign-off bench | open |
 | Idle cut-through latency | at most 20 cycles | 12 cycles | bench `+test=latency`, sign-off bench | met |
 | Capacity with ideal controllers | 64 GB/s | 63.988 GB/s | bench `+test=capacity` | met |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (run 4; run 5 passed this check) | top's sign-off run, run 5 | met |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top's sign-off run, run 5 | met |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | partition's sign-off run, run 5 | met |
 | Coverage, lines and branches | 90% | top 99.06% and 97.15%, partition 99.56% and 97.95% | CI | met |
 | Partition setup slack, func SS / TT / FF | no negative slack | +24.7 / +164.8 / +227.9 ps | partition's sign-off run, run 5 | met |
@@ -51,7 +51,7 @@ on (commit 9b08d2a).
 | Top sign-off timing, func and shift | no negative slack | setup SS -13.0 ps (3 ends, SRAM reads of port 3's buffer into port 1); hold met at every corner; the partition view's minimum period 976.3 ps | top's sign-off run, run 5 | open |
 | Top electrical | buffer at every port | five management inputs without one | top's sign-off run, run 5 | open |
 | Top equivalence with the RTL, structure, crossings | pass | pass | top's sign-off run, run 5 | met |
-| Top clocks, constraints and exceptions | pass | no verdict yet on run 5 | top's sign-off run, run 5 | open |
+| Top clocks, constraints and exceptions | pass | pass: clocks (port registers within 10.3 ps of their mean at SS), sdc, constrained, exceptions | top's sign-off run, run 5 | met |
 | Partition utilization | 62% | 62.1% after global placement, 70.2% routed | own target check, partition run 5 | open at the end |
 | Partition outline | about 3:1 | 147.42 x 49.14 um (3.000) | floorplan check | met |
 | Top channels | at most 10 um | 8.1 um outside and between the partitions | own target check, top run 5 | met |
@@ -62,12 +62,12 @@ on (commit 9b08d2a).
 | Insertion delay, flat | core_clk 600 ps, divided 710 ps | core_clk 557.1 ps, port_clk 548.5 ps, cfg_clk 532.1 ps, mgmt_clk 541.2 ps (SS) | own flat clock report, top run 5 | met |
 | Skew, flat | 100 ps in a clock, 80 ps at crossings | core_clk 54.8 ps, port_clk 77.4 ps, crossings 51.0 ps (SS) | own flat clock report, top run 5 | met |
 | Flat timing across the hierarchy | no negative slack | func SS setup -4.5 ps (3 ends), FF hold -1.3 ps (p0_port_clk); shift met | own flat timing, top run 5 | open |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.36%; top passed (run 5, below 2.0%) | sign-off runs, run 5 | met |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.36%; top 0.98% VDD, 1.00% VSS | sign-off runs, run 5 | met |
 | Top LVS | pass | pass but for the wells item, which reads no tap inside the partitions (tool row in the pending list); own check: a tap on each of the 884 n-wells | top's sign-off run, run 5, and own well check | open (tool) |
 | Scan shift of every chain | pass | partition 8 chains, top 40 chains (37,572 flops): SCAN PASS | own scan-shift simulation, run 5 | met |
 | Four-state check | no unknown control output after reset | 62 outputs known | own four-state check | met |
-| Partition cells | about 24,000 placed | 19,566 synthesized, 31,353 routed without fill and taps | partition run 5 | near plan at synthesis |
-| Top's own cells | about 18,500 | 48,188 synthesized, 94,148 routed without fill and taps | top run 5 | off the estimate |
+| Partition cells | about 24,000 placed | 19,566 synthesized, 24,025 placed, 31,353 routed without fill and taps | partition's sign-off run, run 5 | met at placement |
+| Top's own cells | about 18,500 | 48,026 synthesized (sign-off count), 83,576 placed, 94,148 routed without fill and taps | top's sign-off run, run 5 | off the estimate |
 
 The egress staging depth is 6 beats, chosen by the plan's rule: depth 4
 gave 61.4 GB/s of multicast with the link's ready pattern, depth 6 gives the
