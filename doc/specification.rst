@@ -181,7 +181,8 @@ word. One that starts in the high half (behind a TLP that ended in the low
 half) is one cycle later at every step up to the staging FIFO, and the even
 port_clk edges round that up to two cycles at the tx register for most
 lengths. The longest idle latency is therefore 12 cycles, and the latency run
-(``+test=latency``) measures 12. Up to 8 pipeline stages can be added where
+(``+test=latency``) measures 12. It also holds the worst case of each length
+that it sends to the last column of the table. Up to 8 pipeline stages can be added where
 timing needs them. None can be added inside the slot
 loop below, because every stage there costs one beat of staging depth.
 
