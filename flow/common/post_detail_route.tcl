@@ -1,13 +1,14 @@
 # Hold ECO on the routed layout
 #
-# Hold repair runs on global-route wires, and sign-off reads hold on the
-# extracted layout; the partition's run 5 lost up to 2.8 ps that way on four
-# endpoints. This stage extracts the routed layout, reads both modes at both
-# corners, and puts a delay cell ahead of each load that misses hold by less
-# than ECO_HOLD_TARGET, where that endpoint keeps ECO_HOLD_SETUP_KEEP of setup
-# slack, in one round, so that each cell must cover its miss. The new cells
-# are legalized, every net whose pins were added or moved loses its wires, and
-# those nets are routed again. Times are in ps.
+# Hold repair runs on global-route wires and with every corner in one
+# session, and sign-off reads hold on the extracted layout one corner at a
+# time; the partition's run 6 missed sign-off hold by up to 10.8 ps that way.
+# This stage extracts the routed layout and reads hold in a session of its
+# own for each mode and corner. Each endpoint that misses ECO_HOLD_TARGET
+# gets one delay cell, ahead of the first load on its path, counted back from
+# the endpoint, that keeps ECO_HOLD_SETUP_KEEP of setup slack. The new cells
+# are legalized, every net whose pins were added or moved loses its wires,
+# and those nets are routed again. Times are in ps.
 
 if {![info exists ::env(ECO_HOLD_CELL)] || $::env(ECO_HOLD_CELL) eq ""} {
   return
@@ -72,34 +73,69 @@ if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
     -skip_pin_swap -skip_gate_cloning -skip_last_gasp -verbose
 }
 
-# Both modes for hold. Setup repair above sees the functional mode alone:
-# in scan shift the forwarded clocks are timed as data against the half cycle
-# (see the shift constraints), which it would chase.
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  define_scene eco_shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+# Hold misses, one mode and one corner per session, on the layout as routed
+set eco_odb $::env(RESULTS_DIR)/5_2_route_eco.odb
+write_db $eco_odb
+set jobs {}
+set lists {}
+foreach mode {func shift} sdc [list $::env(FLOW_SDC_FILE) $::env(FLOW_SHIFT_SDC_FILE)] {
+  foreach corner $::env(CORNERS) {
+    set list $::env(RESULTS_DIR)/5_2_route_eco_${mode}_$corner.txt
+    lappend lists $list
+    lappend jobs [format {env ECO_LIBS='%s' ECO_ODB=%s ECO_SDC=%s ECO_SPEF=%s ECO_HOLD_TARGET=%s ECO_OUT=%s %s -no_init -threads 1 -exit %s > %s 2>&1 &} \
+      $::env([string toupper $corner]_LIB_FILES) $eco_odb $sdc $eco_spef $::env(ECO_HOLD_TARGET) $list \
+      $::env(OPENROAD_EXE) [file dirname [info script]]/eco_hold_paths.tcl $::env(LOG_DIR)/5_2_route_eco_${mode}_$corner.log]
+  }
 }
-read_spef $eco_spef
-file delete $eco_spef
+exec sh -c "[join $jobs { }] wait"
+file delete $eco_odb $eco_spef
 
-# Hold by delay cells ahead of the loads
-foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
-                -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_TARGET)] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]
-      || [get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_KEEP)} {
+# Worst slack and path of each endpoint over every mode and corner
+set misses {}
+foreach list $lists {
+  if {![file exists $list]} {
+    utl::error FLW 973 "the hold analysis gave no list $list"
+  }
+  set stream [open $list]
+  while {[gets $stream line] >= 0} {
+    lassign $line endpoint slack loads
+    if {![dict exists $misses $endpoint] || $slack < [lindex [dict get $misses $endpoint] 0]} {
+      dict set misses $endpoint [list $slack $loads]
+    }
+  }
+  close $stream
+  file delete $list
+}
+
+# One delay cell for each endpoint, at the first load that keeps setup slack
+set chosen {}
+dict for {endpoint miss} $misses {
+  lassign $miss slack loads
+  set found ""
+  foreach name $loads {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] >= $::env(ECO_HOLD_SETUP_KEEP)} {
+      set found $name
+      break
+    }
+  }
+  if {$found eq ""} {
     incr kept
+    puts [format "eco: no load keeps setup slack on the path to %s, hold slack %.1f ps" $endpoint $slack]
     continue
   }
-  set before [get_property $pin slack_min]
+  if {![dict exists $chosen $found] || $slack < [dict get $chosen $found]} {
+    dict set chosen $found $slack
+  }
+}
+dict for {name slack} $chosen {
   set cell $eco_cell
-  if {$eco_big_cell ne "" && $before < $::env(ECO_HOLD_BIG_BELOW)} {
+  if {$eco_big_cell ne "" && $slack < $::env(ECO_HOLD_BIG_BELOW)} {
     set cell $eco_big_cell
   }
-  lappend inserted [insert_buffer -buffer_cell $cell -load_pins $pin \
+  lappend inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
     -buffer_name eco_hold -net_name eco_hold]
-  puts [format "eco: delay cell ahead of %s, hold slack %.1f ps" [get_full_name $pin] $before]
+  puts [format "eco: delay cell ahead of %s, hold slack %.1f ps" $name $slack]
 }
 puts "eco: [llength $inserted] delay cells, $kept misses left for lack of setup slack or at ports"
 set resized 0

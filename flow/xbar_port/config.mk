@@ -85,10 +85,11 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 
 # Hold ECO after detailed routing, on extracted wires (see the hook): run 5
-# missed hold by up to 2.8 ps on four endpoints after routing
+# missed hold by up to 2.8 ps on four endpoints after routing. The target
+# leaves 5 ps for the wires that the ECO routes again.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/post_detail_route.tcl
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
-export ECO_HOLD_TARGET = 3
+export ECO_HOLD_TARGET = 5
 export ECO_HOLD_SETUP_KEEP = 40
 # The divided tree is aimed at the core tree's crossing registers at SS, one
 # delay buffer (about 16 ps) at a time. Its rx registers lead the rest by
