@@ -218,3 +218,47 @@ each run that decided something is named in the last column.
      - 0
      - 11,681 (65.5%)
      - Partition run 5 and top run 5: repairs, ECO and sign-off
+   * - 2026-12-20
+     - xbar_port
+     - 7
+     - final (routed, views), sign-off slack check
+     - +13.7 (flow)
+     - 0
+     - -10.8 (FF, sign-off)
+     - 0
+     - 0
+     - \-
+     - Partition run 8 and top run 7: input hold budget in shift and a hold ECO timed like sign-off
+   * - 2026-12-20
+     - xbar_top
+     - 6
+     - final, views
+     - +10.5 (own, SS)
+     - 0
+     - \-
+     - 589
+     - 0
+     - \-
+     - Partition run 8 and top run 7: input hold budget in shift and a hold ECO timed like sign-off
+   * - 2026-12-20
+     - xbar_port
+     - 8 (hold ECO)
+     - final (routed, views), whole sign-off run
+     - PORT_WNS
+     - 0
+     - PORT_HOLD
+     - 0
+     - 0
+     - 4,723 (69.5%)
+     - Partition run 8 and top run 7: input hold budget in shift and a hold ECO timed like sign-off
+   * - 2026-12-20
+     - xbar_top
+     - 7
+     - final, views, whole sign-off run
+     - TOP_WNS
+     - 0
+     - TOP_HOLD
+     - 520
+     - 0
+     - 12,290
+     - Partition run 8 and top run 7: input hold budget in shift and a hold ECO timed like sign-off

@@ -88,7 +88,15 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.50]
 
-# Scan shift, every port at half of the 10 ns cycle
+# Scan shift, inputs from the top's registers and macros
+# These change no earlier in shift than in the functional mode, 40 ps after
+# the edge, and the top's shift timing holds them to the partition's view.
+[[timing.port]]
+name = ["xbar_data*", "xbar_valid", "xbar_sop", "xbar_eop", "xbar_err", "free_*", "reg_*", "drain_done", "rst_n"]
+modes = ["shift"]
+input_ns = [0.04, 5.0]
+
+# Scan shift, every other port at half of the 10 ns cycle
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
