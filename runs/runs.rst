@@ -244,9 +244,9 @@ each run that decided something is named in the last column.
      - xbar_port
      - 8 (hold ECO)
      - final (routed, views), whole sign-off run
-     - PORT_WNS
+     - +21.7 (sign-off, SS)
      - 0
-     - PORT_HOLD
+     - +0.3 (sign-off)
      - 0
      - 0
      - 4,723 (69.5%)
@@ -255,9 +255,9 @@ each run that decided something is named in the last column.
      - xbar_top
      - 7
      - final, views, whole sign-off run
-     - TOP_WNS
+     - +21.1 (sign-off, SS)
      - 0
-     - TOP_HOLD
+     - +2.4 (FF, sign-off)
      - 520
      - 0
      - 12,290
