@@ -188,7 +188,8 @@ after both, passed::
     PASS  levels       1 of 1 items passed, 19 s
     SIGNOFF PARTIAL xbar_top (not signed off): 1 passed; not run: lock, design, ...
 
-TOP_RERUN
+A third whole run on the same layout and configuration, alone on the
+machine, was started after the levels check.
 
 .. list-table::
    :header-rows: 1
