@@ -325,6 +325,19 @@ Findings
        the middle of the window; the margins left are 1.4 ps (TT) and
        3.6 ps (FF).
      - the top's sign-off timing at every corner, and flat timing
+   * - R27
+     - The SRAM read into a far partition, found sound at SS with balanced
+       clocks, missed by 13.0 ps in top run 5. With a 0 ps input minimum in
+       scan shift, the partition's hold repair put one or two HB4xp67 on
+       every ``xbar_data`` input (132 and 139 ps at SS), and its timing view
+       passed them on to the top's read path.
+     - serious
+     - The inputs from the top keep the functional mode's 40 ps minimum in
+       shift too, since the same top registers and macros launch them; the
+       top's shift timing holds them to the partition's view (at least
+       52.6 ps of hold at FF in top run 7).
+     - the top's setup at SS and hold in shift, and the partition's hold in
+       shift
 
 Found sound
 ===========
@@ -332,7 +345,7 @@ Found sound
 The review checked these parts of the plan and found them sound: the
 partition area and its 3:1 outline, the pins on the outer and inner edges,
 the macro row widths and pin channels, the read path from SRAM to staging at
-SS with balanced clocks, the idle latency, the sizes of the queues and
+SS with balanced clocks (but see R27), the idle latency, the sizes of the queues and
 management queues, the 3-bit copy count, the I/O budgets through one top
 buffer, and the IR split. The output hold of the forwarded clocks with
 matched buffers, which the review first found sound, is narrow (R26).
