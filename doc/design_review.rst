@@ -9,7 +9,8 @@ and reported only faults that they could show with a failing case. Findings R1
 to R14 come from that review, in three parts (ordinary operation, limits and
 mode changes, and budgets). Findings R15 to R20 come from a second reading of
 the same plan. Findings R21 and R22 were found later in testbench runs of the
-RTL, and their fixes change the plan's credit pools and core reset. Every fix
+RTL, and their fixes change the plan's credit pools and core reset. Findings
+R23 to R27 were found in the layout and sign-off runs of both levels. Every fix
 below is part of the Cobblestone-XBAR Specification.
 
 Runs named ``+test=...`` are runs of the top-level testbench. Every run checks
