@@ -189,7 +189,12 @@ after both, passed::
     SIGNOFF PARTIAL xbar_top (not signed off): 1 passed; not run: lock, design, ...
 
 A third whole run on the same layout and configuration, alone on the
-machine, was started after the levels check.
+machine, was started after the levels check. In 80 minutes it reported lock
+to drc as the second run did (lvs open on the wells item, every other one of
+those checks passing), and it was stopped unfinished in its timing audits,
+which had then covered about 1,300 of the 9,194 ports, so it gives no
+verdict. The next whole run of the top must start after the partition's run
+has ended, as ``make signoff`` orders them.
 
 .. list-table::
    :header-rows: 1
