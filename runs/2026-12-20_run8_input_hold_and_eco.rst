@@ -92,8 +92,10 @@ The runs
    * - partition 8
      - a3a6554
      - from global route, 1.5 min to its views
-     - 215 delay cells, 430 nets routed again, no router violation; single-
-       corner hold at least +1 ps in both modes at SS, TT and FF
+     - 215 delay cells, 430 nets routed again, no router violation; own
+       single-corner hold on the flow's extraction at least +1 ps in both
+       modes at SS, TT and FF (sign-off's own extraction reads +0.3 ps,
+       below)
    * - top 7
      - a3a6554
      - from synthesis on partition run 8, 21 min
