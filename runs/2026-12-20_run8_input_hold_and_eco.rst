@@ -157,12 +157,14 @@ Top sign-off
 ------------
 
 ``signoff run signoff/xbar_top.toml --record`` on top run 7 with partition
-run 8 (patience 6). The first whole run on the pending list of commit
-79c0f0e, killed 15 minutes in, had already shown that the slack and
+run 8 (patience 6). The first whole run, on the pending list of commit
+a3a6554 and stopped 15 minutes in, had already shown that the slack and
 electrical checks pass and that the pending rows of the setup miss and the
-five management inputs had nothing left under them; the list dropped them.
-The second whole run (commit b692f6e, 2 h 29 min, the first 51 min beside
-the partition's run) reported every check::
+five management inputs had nothing left under them; the list dropped them
+(commit 79c0f0e). A second, on that list, was stopped after 13 minutes when
+the partition's configuration changed. The third (commit b692f6e, 2 h
+29 min, the first 51 min beside the partition's run) reported every
+check::
 
     PASS  electrical   13 of 13 items passed, 1243 s
     PASS  slack        36 of 36 items passed, 1250 s
@@ -190,12 +192,12 @@ after both, passed::
     PASS  levels       1 of 1 items passed, 19 s
     SIGNOFF PARTIAL xbar_top (not signed off): 1 passed; not run: lock, design, ...
 
-A third whole run on the same layout and configuration, alone on the
-machine, was started after the levels check. In 80 minutes it reported lock
-to drc as the second run did (lvs open on the wells item, every other one of
+A fourth whole run on the same layout and configuration, alone on the
+machine, was started after the levels check. In 81 minutes it reported lock
+to drc as the third run did (lvs open on the wells item, every other one of
 those checks passing), and it was stopped unfinished in its timing audits,
-which had then covered about 1,300 of the 9,194 ports, so it gives no
-verdict. The next whole run of the top must start after the partition's run
+which had then read every port once and about 1,300 of the 9,194 a second
+time, so it gives no verdict. The next whole run of the top must start after the partition's run
 has ended, as ``make signoff`` orders them.
 
 .. list-table::
