@@ -9,14 +9,35 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
 
-# List each endpoint under the target with the load pins of its path, from
+# A level may ask more of the paths from its input ports into its own cells
+set target $::env(ECO_HOLD_TARGET)
+set input_target $target
+if {[info exists ::env(ECO_HOLD_INPUT_TARGET)] && $::env(ECO_HOLD_INPUT_TARGET) ne ""} {
+  set input_target $::env(ECO_HOLD_INPUT_TARGET)
+}
+
+# List each endpoint under its target with the load pins of its path, from
 # the endpoint back to the first cell after the startpoint
+set paths [find_timing_paths -path_delay min -group_path_count 5000 \
+             -endpoint_path_count 1 -slack_max $target]
+if {$input_target > $target} {
+  lappend paths {*}[find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+                      -group_path_count 5000 -endpoint_path_count 1 -slack_max $input_target]
+}
 set out [open $::env(ECO_OUT).part w]
 set count 0
-foreach path [find_timing_paths -path_delay min -group_path_count 5000 \
-                -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_TARGET)] {
+foreach path $paths {
   set endpoint [get_property $path endpoint]
   if {[get_property $endpoint is_port]} {
+    continue
+  }
+  set limit $target
+  set startpoint [get_property $path startpoint]
+  set endpoint_master [[sta::sta_to_db_inst [get_property $endpoint instance]] getMaster]
+  if {[get_property $startpoint is_port] && ![$endpoint_master isBlock]} {
+    set limit $input_target
+  }
+  if {[get_property $path slack] >= $limit} {
     continue
   }
   set loads {}
@@ -31,4 +52,4 @@ foreach path [find_timing_paths -path_delay min -group_path_count 5000 \
 }
 close $out
 file rename -force $::env(ECO_OUT).part $::env(ECO_OUT)
-puts "eco paths: $count endpoints under $::env(ECO_HOLD_TARGET) ps in $::env(ECO_OUT)"
+puts "eco paths: $count endpoints under $target ps, or $input_target ps from an input port, in $::env(ECO_OUT)"

@@ -142,6 +142,12 @@ export ECO_HOLD_BIG_CELL = HB4xp67_ASAP7_75t_R
 export ECO_HOLD_BIG_BELOW = -8
 export ECO_HOLD_TARGET = 3
 export ECO_HOLD_SETUP_KEEP = 100
+# Flat timing takes the input budgets from the mean arrival of every
+# register, the partitions' included, which is 19 to 21 ps earlier than the
+# top's own reference (top run 7), so that axil_wdata[31] held at +18.5 ps
+# here missed by 0.8 ps there in scan shift at FF. Paths from the inputs
+# into the top's own cells keep 25 ps.
+export ECO_HOLD_INPUT_TARGET = 25
 # Run 5's routed layout, timed one corner at a time, left the forwarded
 # clocks' hold check against the core registers at -9.5 ps (SS), -16.3 ps
 # (TT) and -8.8 ps (FF) at worst, with the controller outputs' hold against
