@@ -37,6 +37,9 @@ open(target, "w").write(text)
 PY
 
 # Job
+# The staging FIFO's six entries are read with 3-bit pointers, so the
+# reference reads x at 6 and 7 (SV-276). Those values occur only before the
+# port side's first reset, and the netlist may give any value there.
 cat > job.yaml <<JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -48,7 +51,7 @@ mode: replace
 reset: {$(echo $reset | sed 's/=/: /g; s/ \([^ ]*:\)/, \1/g')}
 reset_cycles: $reset_cycles
 unset_registers: chosen_after_reset
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['core_clk']
 control_rule: off
