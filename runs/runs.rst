@@ -262,3 +262,14 @@ each run that decided something is named in the last column.
      - 0
      - 12,290
      - Partition run 8 and top run 7: input hold budget in shift and a hold ECO timed like sign-off
+   * - 2026-12-21
+     - xbar_top
+     - 8 (from run 7's global route)
+     - final, views, whole sign-off run
+     - +21.1 (sign-off, SS)
+     - 0
+     - +2.4 (FF, sign-off)
+     - 520
+     - 0
+     - 12,293
+     - Top run 8: hold margin on the top's inputs for flat timing

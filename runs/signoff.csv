@@ -19,7 +19,7 @@ xbar_port,wire_length_um,201261
 xbar_top,bench_idle_latency_cycles,12
 xbar_top,bench_line_rate_gbyte_s,62.879
 xbar_top,bench_multicast_rate_gbyte_s,62.993
-xbar_top,cell_area_um2,12290
+xbar_top,cell_area_um2,12292.7
 xbar_top,core_area_um2,77668.6
 xbar_top,die_area_um2,78885
 xbar_top,excepted_endpoints,17513
@@ -28,8 +28,8 @@ xbar_top,hold_slack_ns,0.00244
 xbar_top,max_delays_ns,2
 xbar_top,multicycles,3
 xbar_top,period_ns,1
-xbar_top,power_mw,295.178
-xbar_top,setup_slack_ns,0.02109
+xbar_top,power_mw,352.806
+xbar_top,setup_slack_ns,0.021089
 xbar_top,synth_cells,48124
 xbar_top,timed_endpoints,65068
-xbar_top,wire_length_um,1.19949e+06
+xbar_top,wire_length_um,1.19954e+06

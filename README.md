@@ -10,10 +10,10 @@ into its ingress port's share of a 36-macro SRAM buffer and serves every
 credited destination from one read through a 512-bit 4x4 crossbar, with a
 32-bit AXI4-Lite register slave and a 128-bit management TLP stream.
 
-![Routed top level](runs/images/xbar_top_routed_run7.png)
+![Routed top level](runs/images/xbar_top_routed_run8.png)
 
-The picture is the routed top (run 7 of the record "Partition run 8 and top
-run 7: input hold budget in shift and a hold ECO timed like sign-off"): the
+The picture is the routed top (record "Top run 8: hold margin on the top's
+inputs for flat timing"): the
 four partitions north and south, each port's buffer macros and queue macro
 in the rows between them, and the top's logic and its wiring in the 60 um
 band and the channels.
@@ -21,17 +21,15 @@ band and the channels.
 **Status: not signed off.** Both levels are routed to GDS with their views, and
 each has a complete sign-off run in both modes on its final layout. The
 partition's run ends SIGNOFF PASS, every one of its 26 checks passed. The
-top's run passed 26 checks, timing and electrical among them, and ends
-SIGNOFF FAIL on one check, levels, which found no report of the partition's
-run because that run was still in progress when the top's began; the
-partition's run then passed on the same GDS, and the levels check alone
-passed after it. Two checks are open on the pending list: lvs (the wells
-item, which does not see the taps inside the hardened partitions; a `tool:`
-row, with the project's own n-well check standing in) and goals (the two
-rate goals, 62.879 and 62.993 GB/s against 63). Three of the project's own
-checks miss: flat timing (shift hold -0.8 ps at FF on two input paths, the worst from `axil_wdata[31]`),
-the partition's utilization (69.5% against 62%) and the partition's share of
-the clock insertion (352.1 ps against 350 ps).
+top's run, with the partition's report in place, ends SIGNOFF OPEN: 27
+checks passed, timing, electrical and levels among them, and two are open
+on the pending list, lvs (the wells item, which does not see the taps inside
+the hardened partitions; a `tool:` row, with the project's own n-well check
+standing in) and goals (the two rate goals, 62.879 and 62.993 GB/s against
+63). Flat timing across the hierarchy passes in both modes at SS and FF.
+Two of the project's own checks miss: the partition's utilization (69.5%
+against 62%) and the partition's share of the clock insertion (352.1 ps
+against 350 ps).
 The open items stand in signoff/pending and in the run records. The RTL is
 frozen (below).
 
@@ -40,10 +38,11 @@ frozen (below).
 Each figure names the run that made it. Timing is at SS (0.63 V, 100 C) with
 5% derates and 30/10 ps uncertainty, and hold also at TT and FF. Figures that
 rest on the SRAM's typical-only model are estimates. The partition's figures
-come from partition run 8 and the top's from top run 7 on that partition,
-both built at commit a3a6554 (the partition from its global route of run 7,
-built at commit 61e804c); the sign-off runs used the configuration of commit
-b692f6e.
+come from partition run 8, built at commit a3a6554 from its global route of
+run 7 (commit 61e804c), and signed off with the configuration of commit
+b692f6e. The top's come from top run 8 on that partition, built at commit
+4f5b727 from the global route of top run 7 (commit a3a6554), and signed off
+with the configuration of commit 4f5b727.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -51,34 +50,35 @@ b692f6e.
 | Multicast rate at each destination | at least 63 GB/s | 62.993 GB/s | bench `+test=multicast`, sign-off bench | open |
 | Idle cut-through latency | at most 20 cycles | 12 cycles; 8, 10, 10 and 12 for 1, 2, 3 and 4 or more beats, as the specification's cycle table gives | bench `+test=latency`, sign-off bench | met |
 | Capacity with ideal controllers | 64 GB/s | 63.988 GB/s | bench `+test=capacity` | met |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top's sign-off run, run 7 | met |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top's sign-off run, run 8 | met |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | partition's sign-off run, run 8 | met |
 | Coverage, lines and branches | 90% | top 99.06% and 97.15%, partition 99.56% and 97.95% | CI | met |
 | Partition setup slack, func SS / TT / FF | no negative slack | +21.7 / +162.0 / +226.7 ps | partition's sign-off run, run 8 | met |
 | Partition hold slack, func and shift | no negative slack | func +2.9 ps SS, +8.3 ps TT, +3.9 ps FF; shift +0.3 ps SS, +6.4 ps TT, +3.9 ps FF | partition's sign-off run, run 8 | met |
 | Partition DRC, LVS, equivalence, gate simulation, power, IR | pass | pass (IR 0.34% against 1.0%, 14.41 mW) | partition's sign-off run, run 8 | met |
 | Partition port registers near their mean arrival | 5% of the period | 10.4 ps at most (core_clk, FF), with the early-clocked divider listed as an offset register (plan review R11) | partition's sign-off run, run 8 | met |
-| Top sign-off timing, func and shift | no negative slack | setup +21.1 / +220.6 / +270.6 ps (SS / TT / FF); hold func +22.2 / +13.8 / +2.4 ps, shift +22.2 / +16.9 / +6.3 ps | top's sign-off run, run 7 | met |
-| Top electrical | buffer at every port | pass | top's sign-off run, run 7 | met |
-| Top equivalence with the RTL, structure, crossings | pass | pass | top's sign-off run, run 7 | met |
-| Levels (the partition's own run passed on the GDS in place) | pass | fail in the whole run, whose start found no partition report; pass when run alone after the partition's run | top's sign-off run, run 7, and `--only levels` | met alone |
-| Top clocks, constraints and exceptions | pass | pass: clocks (port registers within 14.0 ps of their mean at SS), sdc, constrained, exceptions | top's sign-off run, run 7 | met |
+| Top sign-off timing, func and shift | no negative slack | setup +21.1 / +220.6 / +270.6 ps (SS / TT / FF); hold func +22.2 / +13.8 / +2.4 ps, shift +22.2 / +16.9 / +6.3 ps | top's sign-off run, run 8 | met |
+| Top electrical | buffer at every port | pass | top's sign-off run, run 8 | met |
+| Top equivalence with the RTL, structure, crossings | pass | pass | top's sign-off run, run 8 | met |
+| Partition's placed netlist equal to its RTL | proved | EQUIVALENT | CI, commit 1808173 | met |
+| Levels (the partition's own run passed on the GDS in place) | pass | pass | top's sign-off run, run 8 | met |
+| Top clocks, constraints and exceptions | pass | pass: clocks (port registers within 14.0 ps of their mean at SS), sdc, constrained, exceptions | top's sign-off run, run 8 | met |
 | Partition utilization | 62% | 62.1% after global placement, 69.5% routed | own target check, partition run 8 | open at the end |
 | Partition outline | about 3:1 | 147.42 x 49.14 um (3.000) | floorplan check | met |
-| Top channels | at most 10 um | 8.1 um outside and between the partitions | own target check, top run 7 | met |
+| Top channels | at most 10 um | 8.1 um outside and between the partitions | own target check, top run 8 | met |
 | Routing layers | M1 to M6 partition, M1 to M7 top | as built | both layouts | met |
-| Top detailed route | no violation | 0 violations | top run 7 | met |
-| Global route of the top | no overflow (plan review R12) | 520 tracks over after the tree, routed clean in detail | top run 7 | open |
-| SLVT share | at most 32% of cells | partition 5.5%, top 0.0%, whole design 3.1% | own target check, top run 7 | met |
-| Insertion delay, flat | core_clk 600 ps, divided 710 ps | core_clk 557.7 ps, port_clk 545.7 ps, cfg_clk 555.3 ps, mgmt_clk 561.6 ps (SS) | own flat clock report, top run 7 | met |
-| Skew, flat | 100 ps in a clock, 80 ps at crossings | core_clk 54.4 ps, port_clk 76.1 ps, crossings 55.4 ps (SS) | own flat clock report, top run 7 | met |
-| Flat timing across the hierarchy | no negative slack | func met at SS and FF (setup +12.0 ps SS, hold +5.0 ps FF); shift FF hold -0.8 ps (2 ends, the worst from axil_wdata[31]; the flat budget reference differs, see the pending list) | own flat timing, top run 7 | open |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.34%; top 0.98% VDD, 1.00% VSS | sign-off runs, partition run 8 and top run 7 | met |
-| Top LVS | pass | pass but for the wells item, which reads no tap inside the partitions (tool row in the pending list); own check: a tap on each of the 884 n-wells | top's sign-off run, run 7, and own well check | open (tool) |
-| Scan shift of every chain | pass | partition 8 chains, top 40 chains (37,572 flops): SCAN PASS | own scan-shift simulation, run 7 | met |
+| Top detailed route | no violation | 0 violations | top run 8 | met |
+| Global route of the top | no overflow (plan review R12) | 520 tracks over after the tree, routed clean in detail | top run 7, whose global route run 8 keeps | open |
+| SLVT share | at most 32% of cells | partition 5.5%, top 0.0%, whole design 3.1% | own target check, top run 8 | met |
+| Insertion delay, flat | core_clk 600 ps, divided 710 ps | core_clk 557.7 ps, port_clk 545.7 ps, cfg_clk 555.3 ps, mgmt_clk 561.6 ps (SS) | own flat clock report, top run 8 | met |
+| Skew, flat | 100 ps in a clock, 80 ps at crossings | core_clk 54.4 ps, port_clk 76.1 ps, crossings 55.4 ps (SS) | own flat clock report, top run 8 | met |
+| Flat timing across the hierarchy | no negative slack | func setup +12.0 ps SS, hold +14.3 ps SS and +5.0 ps FF; shift hold +8.9 ps SS and +1.5 ps FF | own flat timing, top run 8 | met |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.34%; top 0.98% VDD, 1.00% VSS | sign-off runs, partition run 8 and top run 8 | met |
+| Top LVS | pass | pass but for the wells item, which reads no tap inside the partitions (tool row in the pending list); own check: a tap on each of the 884 n-wells | top's sign-off run, run 8, and own well check | open (tool) |
+| Scan shift of every chain | pass | partition 8 chains (partition run 8), top 40 chains (37,572 flops, top run 8): SCAN PASS | own scan-shift simulation | met |
 | Four-state check | no unknown control output after reset | 62 outputs known | own four-state check | met |
 | Partition cells | about 24,000 placed | 19,566 synthesized, 24,025 placed, 31,189 routed without fill and taps | partition's sign-off run, run 8 | met at placement |
-| Top's own cells | about 18,500 | 48,124 synthesized (sign-off count), 84,473 placed, 98,366 routed without fill and taps | top's sign-off run, run 7 | off the estimate |
+| Top's own cells | about 18,500 | 48,124 synthesized (sign-off count), 84,473 placed, 98,412 routed without fill and taps | top's sign-off run, run 8 | off the estimate |
 
 The egress staging depth is 6 beats, chosen by the plan's rule: depth 4
 gave 61.4 GB/s of multicast with the link's ready pattern, depth 6 gives the
