@@ -169,3 +169,5 @@ Not run on top run 8: the partition's own clock report, which is
 partition run 8's (352.1 ps against the 350 ps share, still listed).
 
 .. image:: images/xbar_top_routed_run8.png
+
+.. image:: images/xbar_port_routed_run8.png
