@@ -1,0 +1,214 @@
+==================================
+Cobblestone-XBAR Integration Notes
+==================================
+
+You integrate Cobblestone-XBAR as one hard block, ``xbar_top``, on ASAP7. It
+contains four copies of the hardened port partition ``xbar_port`` and 36
+``fakeregfile_128x64`` macros, is routed on M1 to M7, and takes its supply on
+M7 straps. The chip routes over it on M8 and M9 only. The ports and what they
+do are given in the Cobblestone-XBAR Interface, and the behaviour behind them
+in the Cobblestone-XBAR Specification.
+
+The block is not signed off. The sign-off command passes the partition and
+leaves two items open at the top, the two rate goals and a wells item of the
+LVS check that the project's own n-well check stands in for. The README's
+table of targets and the pending list under ``signoff/`` give each open item
+with its figure and cause.
+
+Views
+=====
+
+``make signoff`` builds every view below from a clean checkout, and
+``make xbar_top-final`` builds those of the top alone once the partition's
+exist. Paths are under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``xbar_top/results/asap7/xbar_top/base/6_final.gds``
+     - The partition's layout is merged in. The SRAM cells are empty, so the
+       chip's own macro layout must replace them.
+   * - Abstract
+     - ``xbar_top/views/xbar_top.lef``
+     - Signal pins on the die edge, VDD and VSS on the M7 straps
+   * - Timing models
+     - ``xbar_top/views/xbar_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - From the routed layout with extracted wires, each corner written in a
+       session of its own, from constraints without driving cells
+   * - Netlist
+     - ``xbar_top/views/xbar_top.v`` and ``xbar_port/views/xbar_port.v``
+     - The top instantiates ``xbar_port`` four times (``u_port0`` to
+       ``u_port3``). The SRAM's behavioural model is
+       ``tb/models/fakeregfile_128x64.sv``.
+   * - Parasitics
+     - ``xbar_top/results/asap7/xbar_top/base/6_final.spef`` and
+       ``xbar_port/results/asap7/xbar_port/base/6_final.spef``
+     - The partition's SPEF serves each of the four copies
+   * - DEF
+     - ``xbar_top/6_final.def``, ``xbar_port/6_final.def``
+     -
+   * - Constraints
+     - ``constraints/xbar_top_func.sdc``, ``constraints/xbar_top_shift.sdc``
+     - Both read ``sdc.tcl`` of the installed sign-off command for the mean
+       register arrival of core_clk
+   * - Clock reports
+     - ``flat/xbar_top/clock_slow.txt``, ``flat/xbar_top/clock_fast.txt``
+     - Insertion delay and skew per clock, and skew per crossing pair, flat
+       across the hierarchy at each corner
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``xbar_top``
+     - 314.50
+     - 250.83
+     - 78,885
+   * - ``xbar_port`` (each of four)
+     - 147.42
+     - 49.14
+     - 7,244
+
+Controller pins of ports 0 and 1 are on the north edge and those of ports 2
+and 3 on the south edge, each straight outside the partition pin that it
+feeds, on M3 and M5. The partitions of ports 2 and 3 are mirrored about the x
+axis. Every other pin enters the west edge between the two macro rows, with
+``core_clk`` on M6 at the middle of that band. Place the controllers north
+and south of the block, and the clock, reset, scan, AXI4-Lite and management
+sources to its west.
+
+Clocks
+======
+
+The block takes one clock, ``core_clk`` at 1.0 GHz, and forwards four
+divided clocks with their interfaces: ``p<N>_port_clk`` (500 MHz, from each
+partition's divider), ``cfg_clk`` (500 MHz) and ``mgmt_clk`` (250 MHz). Every
+transfer at the block's ports is timed against its interface's forwarded
+clock, so the chip's clock tree has to balance only ``core_clk``.
+
+Inside the block, core_clk reaches its registers between 504.4 and 557.7 ps
+after the pin at SS (own flat clock report, top run 8), and the timing
+models' arcs include this latency. Balance the block's ``core_clk`` pin against the chip's
+other core_clk sinks with the latency that the model gives, not with the
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input and output budget
+   * - Controller TLP streams and credit limits
+     - ``p<N>_port_clk``
+     - 0.9 ns of 2.0 ns
+   * - AXI4-Lite
+     - ``cfg_clk``
+     - 1.0 ns of 2.0 ns
+   * - Management stream
+     - ``mgmt_clk``
+     - 1.6 ns of 4.0 ns
+   * - Resets, scan inputs and outputs, forwarded clocks
+     - ``core_clk``
+     - 0.5 ns of 1.0 ns, from the registers' mean clock arrival
+
+All clocks are synchronous. The constraints declare no false or asynchronous
+path between them. The multicycle paths between each partition's port_clk
+registers and core_clk rest on the divider's enable and are checked by the
+testbench assertion ``port_clk_every_second_edge``.
+
+Reset
+=====
+
+Every reset input is asynchronous and active low, and enters a two-flop
+synchronizer. Hold ``core_rst_n`` low for at least 32 core cycles, every
+other reset for at least four, and assert them all together at power-up.
+The forwarded clocks are undefined until 24 core cycles after ``core_rst_n``
+is first seen low. The Cobblestone-XBAR Interface, Resets as seen at the
+ports, gives what each reset does alone.
+
+Power
+=====
+
+VDD and VSS are M7 straps 0.544 um wide, one pair every 6.4 um across the
+block, each running over the full height. Connect each strap from M8. The
+block's static drop was analysed with every M7 strap fed along its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power, typical corner, workload activity
+     - 352.8 mW
+     - top's sign-off run, top run 8
+   * - Static drop, top
+     - 0.98% VDD, 1.00% VSS, against 2.0%
+     - top's sign-off run, top run 8
+   * - Static drop, partition
+     - 0.34%, against 1.0%
+     - partition's sign-off run, partition run 8
+
+The drops of the two levels add, so the block takes 1.34% of the 3% per
+rail. The drop analysis counts each SRAM at 1.2 mW, and the power figure
+rests on the SRAM's typical-only model, so it is an estimate.
+
+Scan
+====
+
+Scan shift runs on core_clk at 100 MHz with ``scan_mode`` and ``scan_en``
+high. ``scan_mode`` bypasses the six dividers, so every register shifts on
+core_clk. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The scan flops
+have only an inverted output, so a chain inverts its data when it holds an
+odd number of flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Flops
+     - Data at scan_out
+   * - 0 to 3
+     - top
+     - 1,151
+     - inverted
+   * - 4 to 7
+     - top
+     - 1,150
+     - true
+   * - 8+8N to 11+8N
+     - partition N
+     - 887
+     - inverted
+   * - 12+8N to 15+8N
+     - partition N
+     - 886
+     - true
+
+The chain lengths and polarities were measured by the project's scan-shift
+simulation of the final netlists of top run 8 (37,572 flops in 40 chains).
+A lockup latch sits wherever a chain passes from one clock tree to another.
+
+SRAM macros
+===========
+
+The 36 ``fakeregfile_128x64`` macros are placeholders with a typical-only
+Liberty view and no layout. The constraints derate their cell delay by 10%
+each way, and every figure that rests on their timing is an estimate. Both
+clocks of every macro are tied to core_clk, and its supply pins are on M4,
+joined by the block's M5 and M6 grid. Replace them with the chip's
+qualified two-port 128x64 macro of the same pins, and time the read path
+(the macro's clock to the partitions' staging registers, through the
+crossbar) again with that macro's views.

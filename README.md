@@ -121,7 +121,7 @@ result is rebuilt from committed files.
 |---|---|
 | `rtl/` | The RTL, one module per file; `xbar_pkg.sv` holds the shared constants |
 | `tb/` | The top-level testbench, its reference model, the macro and cell models, unit benches |
-| `doc/` | Specification, interface, plan review, protocol models |
+| `doc/` | Specification, interface, integration notes, plan review, protocol models |
 | `model/` | The protocol models |
 | `constraints/` | Constraints by level and mode |
 | `flow/` | Floorplan, pin, power-grid, scan, placement and clock scripts by level |
