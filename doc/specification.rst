@@ -1409,17 +1409,20 @@ loop (see Credit loop), and writes of 64 to 240 bytes also lose reads to
 contention for one ingress buffer. Both rate goals are open:
 
 * The workload run is 0.12 GB/s short, about 200 beats per port in the
-  measured window. The loss is not a credit limit. It lies in the core's read
-  scheduling: an output with a complete head and a free slot loses its
-  buffer's one read to another output, at output 0 in 914 of the 104,000
-  cycles of the window. The link's rx and tx rates are equal, so a read lost
-  this way is never made up.
-* The multicast run is 36 beats short at the ingress port in the window. The
-  controller model stalled 14 times for a posted header credit and 6 times for
-  data credits, because a multicast chunk returns its credits only after the
-  slowest of its three destinations has read it. One more cycle off the credit
-  loop, or one more posted header chunk without losing a data chunk, would be
-  needed.
+  measured window, where a port may lose 25. At port 0 the receive side
+  waited 42 beats for a posted header credit and 166 for the data credits of
+  a 4 KB write, and output 0 lost its buffer's read to another output 915
+  times. With a fixed destination per port, which removes the read
+  conflicts, runs of 4- and 64-byte writes still lose 24 to 29 beats per
+  port waiting for the five posted header credits.
+* The multicast run loses 25 to 27 beats at the sending port waiting for
+  posted header and data credits, because a multicast chunk returns its
+  credits only after the slowest of its three destinations has read it.
+
+Line rate at every size would need 11 posted header chunks and 21 data
+chunks, 32 for the posted class alone, and the buffer holds 32 chunks per
+port. The run record "Line rate and multicast rate" gives the three further
+attempts and their figures.
 
 Departures from the plan
 ========================
