@@ -273,3 +273,58 @@ each run that decided something is named in the last column.
      - 0
      - 12,293
      - Top run 8: hold margin on the top's inputs for flat timing
+   * - 2026-12-21
+     - xbar_port
+     - 8 (clean checkout, e9f26a4)
+     - final (routed, views), whole sign-off run
+     - +21.7 (sign-off, SS)
+     - 0
+     - +0.3 (sign-off)
+     - 0
+     - 0
+     - 4,723 (69.5%)
+     - Clean checkout of commit e9f26a4, and a trial of scan order by clock gate
+   * - 2026-12-21
+     - xbar_top
+     - 8 (clean checkout, e9f26a4)
+     - final, views; sign-off stopped after 94 min
+     - +12.0 (flat, SS)
+     - 0
+     - +1.5 (flat, shift FF)
+     - 520
+     - 0
+     - 12,293
+     - Clean checkout of commit e9f26a4, and a trial of scan order by clock gate
+   * - 2026-12-21
+     - xbar_port
+     - 9 (trial, scan order by clock gate)
+     - final (routed, views), whole sign-off run
+     - +29.3 (sign-off, SS)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 4,564 (67.2%)
+     - Clean checkout of commit e9f26a4, and a trial of scan order by clock gate
+   * - 2026-12-21
+     - xbar_top
+     - 9 (trial, on partition run 9)
+     - final, views, whole sign-off run
+     - +16.1 (flat, SS)
+     - 0
+     - -1.1 (sign-off, output hold at FF)
+     - 610
+     - 0
+     - 12,234
+     - Clean checkout of commit e9f26a4, and a trial of scan order by clock gate
+   * - 2026-12-21
+     - xbar_top
+     - 9 with the output hold step (trial, from run 9's global route)
+     - final, views; sign-off slack check only
+     - +21.9 (sign-off, SS)
+     - 0
+     - +2.4 (sign-off, FF)
+     - 610
+     - 0
+     - 12,236
+     - Clean checkout of commit e9f26a4, and a trial of scan order by clock gate
