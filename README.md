@@ -33,6 +33,18 @@ against 350 ps).
 The open items stand in signoff/pending and in the run records. The RTL is
 frozen (below).
 
+`make signoff` on a clean checkout of commit e9f26a4 rebuilt both levels
+byte for byte as partition run 8 and top run 8 (the GDS apart from the dates
+in their headers), in about 21 minutes, and the partition's sign-off run
+passed again. Its top sign-off run was stopped after 94 minutes for a trial,
+so the top's verdict is that of the earlier whole run on the same layout. The
+trial ordered the scan chains by clock gate: the partition passed sign-off
+with better margins, 67.2% utilization and its clock share met, and the top
+missed output hold by 1.1 ps at FF, which a hold ECO step on the top's
+outputs then closed in the slack check alone. Neither change is in the flow
+until both levels pass whole runs with it (run record "Clean checkout of
+commit e9f26a4, and a trial of scan order by clock gate").
+
 ## Targets
 
 Each figure names the run that made it. Timing is at SS (0.63 V, 100 C) with
@@ -42,7 +54,8 @@ come from partition run 8, built at commit a3a6554 from its global route of
 run 7 (commit 61e804c), and signed off with the configuration of commit
 b692f6e. The top's come from top run 8 on that partition, built at commit
 4f5b727 from the global route of top run 7 (commit a3a6554), and signed off
-with the configuration of commit 4f5b727.
+with the configuration of commit 4f5b727. Both layouts are what `make`
+builds from commit e9f26a4.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
