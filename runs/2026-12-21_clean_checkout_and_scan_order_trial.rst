@@ -136,14 +136,19 @@ but utilization passed:
      - 0 violations
      - 0 violations
 
-The top's whole sign-off run on the trial fails slack on output hold at FF
-in the functional mode, 16 controller outputs of port 0 missing by 8.4 ps in
-all::
+The top's whole sign-off run on the trial (2 h 29 min, with partition run
+9's report in place) fails only slack, on output hold at FF in the
+functional mode, 16 controller outputs of port 0 missing by 8.4 ps in all::
 
     FAIL  slack        35 of 36 items passed, 567 s
             fail output_hold/func/FF: -0.00112 ns (at least 0), u_port0/tx_data[39] to p0_tx_data[39]; 16 of 4584 endpoints miss, by 0.008395 ns in all
     OPEN  lvs          6 of 7 items passed, 1478 s
             fail wells: 348 n-wells reach no tap (fill every row): 234.99,213.3 um, ...
+    PASS  drc          3 of 3 items passed, 3127 s
+    PASS  clocks       22 of 22 items passed, 8922 s
+    PASS  sdc          20 of 20 items passed, 8946 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL xbar_top (not signed off): 26 passed; failed: slack; open: lvs, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
 The data reaches ``p0_tx_data[39]`` at 379.3 ps and the forwarded
 ``p0_port_clk`` at 385.3 ps, behind three tree delay buffers and the routed
@@ -166,16 +171,24 @@ sign-off command's slack check alone (``--only slack``) passed:
 
    * - Top sign-off slack
      - Run 8 (whole run)
+     - Run 9 (whole run)
      - Run 9 with the output step (slack check only)
    * - Setup, func SS / TT / FF
      - +21.1 / +220.6 / +270.6 ps
      - +21.9 / +208.4 / +253.7 ps
+     - +21.9 / +208.4 / +253.7 ps
    * - Hold, func SS / TT / FF
      - +22.2 / +13.8 / +2.4 ps
+     - +27.3 / +9.5 / -1.1 ps
      - +28.1 / +15.5 / +2.4 ps
    * - Hold, shift SS / TT / FF
      - +22.2 / +16.9 / +6.3 ps
      - +28.1 / +19.7 / +9.2 ps
+     - +28.1 / +19.7 / +9.2 ps
+   * - Power at TT, IR drop
+     - 352.8 mW, 1.00%
+     - 351.4 mW, 1.00%
+     - not run
 
 That layout has had no whole sign-off run, so the flow keeps the scan order
 of run 8 until both levels pass their whole runs with the new order and the

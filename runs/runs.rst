@@ -310,7 +310,7 @@ each run that decided something is named in the last column.
      - xbar_top
      - 9 (trial, on partition run 9)
      - final, views, whole sign-off run
-     - +16.1 (flat, SS)
+     - +21.9 (sign-off, SS)
      - 0
      - -1.1 (sign-off, output hold at FF)
      - 610
