@@ -108,3 +108,15 @@ signoff-run-top:
 # Placement of both levels
 .PHONY: place
 place: xbar_port-place xbar_port-views xbar_top-gpl
+
+# Layout picture of the top for the README, from the final layout unless
+# PICTURE_STAGE names another stage (3_place). PICTURE_DEF may name the DEF of
+# another build.
+PICTURE_STAGE ?= 6_final
+PICTURE_DEF ?= $(xbar_top_WORK)/$(PICTURE_STAGE).def
+.PHONY: readme-picture
+readme-picture: $(PICTURE_DEF)
+	mkdir -p $(BUILD)/pictures
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $< \
+	  --lef $(xbar_top_TECH_LEF) $(xbar_top_SC_LEF) $(xbar_top_ADDITIONAL_LEFS) \
+	  --partition xbar_port --sram fakeregfile_128x64 --out $(BUILD)/pictures/xbar_top_placed.png

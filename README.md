@@ -10,12 +10,15 @@ into its ingress port's share of a 36-macro SRAM buffer and serves every
 credited destination from one read through a 512-bit 4x4 crossbar, with a
 32-bit AXI4-Lite register slave and a 128-bit management TLP stream.
 
-![Routed top level](runs/images/xbar_top_routed_release2.png)
+![Top level, placed cells](doc/images/xbar_top_placed.png)
 
-The picture is the routed top of the second release run (record "Second
-release run: clean checkout of commit c5651ca"): the four partitions north and south,
-each port's buffer macros and queue macro in the rows between them, and the
-top's logic and its wiring in the 60 um band and the channels.
+The four partitions lie north and south, each port's eight buffer macros and
+its queue macro in the rows between them, and the top's own cells in the
+60 um band, the channels and the column between the macro rows. The picture
+is drawn by `scripts/layout_picture.py` (`make readme-picture`) from the
+final DEF of the second release run (record "Second release run: clean
+checkout of commit c5651ca"), without wires, fill, decap or taps. The routed
+pictures are in the run records.
 
 **Status: not signed off.** `make signoff` on a clean checkout of commit
 c5651ca built both levels from the RTL to GDS and views and ran the sign-off
@@ -132,6 +135,7 @@ tool runs each step.
 | `make flat-risks` | Worst setup and hold of the gearbox crossings and of the SRAM read into each partition, flat at SS, TT and FF |
 | `make cell-growth` | Tables of the cells that the layout flow adds to each level, by class and stage, with the hold cells traced to their paths |
 | `make handoff` | A folder per level under `build/handoff/` with GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone SDCs, clock reports, scan chains and pins (see the integration notes) |
+| `make readme-picture` | The picture above, from the top's final DEF (`PICTURE_DEF` may name another build's), in `build/pictures/` |
 | `make model` | The two protocol models (outside CI, about six minutes) |
 | `make place` | Both levels through placement |
 
