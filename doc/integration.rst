@@ -10,10 +10,16 @@ do are given in the Cobblestone-XBAR Interface, and the behaviour behind them
 in the Cobblestone-XBAR Specification.
 
 The block is not signed off. The sign-off command passes the partition and
-leaves two items open at the top, the two rate goals and a wells item of the
-LVS check that the project's own n-well check stands in for. The README's
-table of targets and the pending list under ``signoff/`` give each open item
-with its figure and cause.
+leaves one check open at the top, the goals check with its two rate goals
+(62.879 and 62.993 GB/s against 63 GB/s). The top's LVS passes with its wells
+item, and the project's own n-well check finds a tap on each of the 884
+n-wells. The README's table of targets and the pending list under
+``signoff/`` give each open item with its figure and cause.
+
+Unless a figure names another run, it comes from the second release run,
+``make signoff`` on a clean checkout of commit c5651ca (record "Second
+release run: clean checkout of commit c5651ca"), and from ``make handoff``
+on that run's build.
 
 Views
 =====
@@ -125,13 +131,14 @@ instantiates ``xbar_port``, and for timing the hierarchy flat. In the table,
      - functional, scan shift
    * - ``xbar_port_clock_slow.txt``, ``_typical.txt``, ``_fast.txt``
      - The partition's clock report of its final layout
-       (``make xbar_port-clock-report``)
+       (``make xbar_port-clock-report``). At SS it ends FAIL on the open
+       share item, core_clk up to 372.0 ps against 350 ps.
      - SS, TT, FF
      - functional
-   * - ``xbar_top_clock_flat_slow.txt``, ``_fast.txt``
+   * - ``xbar_top_clock_flat_slow.txt``, ``_typical.txt``, ``_fast.txt``
      - The flat clock report of the top with the four partitions
        (``make flat-clock-report``), copied if it has been run
-     - SS, FF
+     - SS, TT, FF
      - functional
    * - ``LEVEL_scan.txt``
      - Every scan chain traced in the final layout from ``scan_in[k]`` to
@@ -170,7 +177,7 @@ that gives its reason in the source, and no file is sourced.
      - ``u_route.u_registers.mc_group[119]``
      - 357.5 ps
    * - ``xbar_top_func.sdc``, ``xbar_top_shift.sdc``
-     - ``u_register_file.group_vector[14][2]``
+     - ``u_core.g_ingress[1].u_allocator.commit_seq[2]``
      - 535.9 ps
 
 The target reads each handoff SDC back in a fresh OpenSTA session on the
@@ -191,17 +198,18 @@ level alone in OpenSTA, not from the sign-off command.
      - +876.40 ps
      - +25.05 ps
    * - ``xbar_top_func.sdc``
-     - -15.80 ps (``axil_aresetn``, below)
+     - +5.44 ps (``axil_aresetn``, below)
      - +35.27 ps
    * - ``xbar_top_shift.sdc``
-     - +4,095.05 ps
-     - +33.98 ps
+     - +4,095.15 ps
+     - +34.07 ps
 
-OpenSTA starts the 2,000 ps bound on ``axil_aresetn`` at the arrival of
-``cfg_clk_port`` at its pin (744.9 ps at SS) although the bound is set with
-``-ignore_clock_latency``, so it reads that path 15.8 ps short with either
-SDC. In top run 8 the sign-off command read the top's setup slack at SS as
-+21.1 ps.
+Both OpenSTA and the sign-off command start the 2,000 ps bound on
+``axil_aresetn`` at the arrival of ``cfg_clk_port`` at its pin, although the
+bound is set with ``-ignore_clock_latency``. The path runs through the
+routed ECO's seven plain buffers. OpenSTA puts the arrival at 744.9 ps and
+reads +5.44 ps with either SDC, and the sign-off command puts it at 742.4 ps
+and reads +9.5 ps, the top's worst setup slack at SS.
 
 What the timing models cannot express
 -------------------------------------
@@ -210,16 +218,18 @@ A Liberty model knows one clock input, ``core_clk``. Every arc of the top's
 model, those of the controller, AXI4-Lite and management pins included,
 relates to it and includes the insertion delay inside the block. The forwarded
 clocks ``p<N>_port_clk``, ``cfg_clk`` and ``mgmt_clk`` are outputs with an
-arc from ``core_clk`` that carries their latency at the pin, 644 to 681 ps
-at SS and 371 to 381 ps at FF. The model does not say that they are divided
-by 2, 2 and 4, nor on which core edge they rise.
+arc from ``core_clk`` that carries their rising latency at the pin, 644 to
+681 ps at SS, 468 to 489 ps at TT and 371 to 381 ps at FF, as the view
+writer reports them. The model does not say that they are divided by 2, 2
+and 4, nor on which core edge they rise.
 
 The model also leaves out every exception that names ``-to`` or
 ``-through``, and the bound that ``set_max_delay -ignore_clock_latency``
-puts on ``axil_aresetn``, which keeps only its hold arc. Read alone, the
-model therefore times the controller pins, the AXI4-Lite readies and valids
-and the management readies and valids in one core cycle, where the block
-gives them two or four.
+puts on ``axil_aresetn``. That pin keeps a setup and a hold arc against
+``core_clk``, as an ordinary core_clk input. Read alone, the model therefore
+times the controller pins, the AXI4-Lite readies and valids and the
+management readies and valids in one core cycle, where the block gives them
+two or four.
 
 So you must add to the chip's constraints, on the block's pins:
 
@@ -260,28 +270,32 @@ Outline and pins
      - 49.14
      - 7,244
 
-Controller pins of ports 0 and 1 are on the north edge and those of ports 2
-and 3 on the south edge, each straight outside the partition pin that it
-feeds, on M3 and M5. The partitions of ports 2 and 3 are mirrored about the x
-axis. Every other pin enters the west edge between the two macro rows, with
-``core_clk`` on M6 at the middle of that band. Place the controllers north
-and south of the block, and the clock, reset, scan, AXI4-Lite and management
-sources to its west.
+The controller pins of ports 0 and 1 are on the north edge and those of
+ports 2 and 3 on the south edge, 2,186 per port with the port's
+``p<N>_port_clk`` and ``p<N>_rst_n``. Each is on M3 or M5, straight outside
+its partition pin and on the same layer. The partitions of ports 2 and 3 are
+mirrored about the x axis. The other 469 signal pins enter the west edge on
+M4 and M6 between the two macro rows (y = 95.2 to 155.7 um), with
+``core_clk`` on M6 at the middle of that band (y = 125.46 um). Place the
+controllers and the port resets north and south of the block, and the clock,
+the other resets and the scan, AXI4-Lite and management sources to its west.
 
 Clocks
 ======
 
-The block takes one clock, ``core_clk`` at 1.0 GHz, and forwards four
-divided clocks with their interfaces: ``p<N>_port_clk`` (500 MHz, from each
-partition's divider), ``cfg_clk`` (500 MHz) and ``mgmt_clk`` (250 MHz). Every
-transfer at the block's ports is timed against its interface's forwarded
-clock, so the chip's clock tree has to balance only ``core_clk``.
+The block takes one clock, ``core_clk`` at 1.0 GHz, and forwards six
+divided clocks with their interfaces: ``p0_port_clk`` to ``p3_port_clk``
+(500 MHz, from each partition's divider), ``cfg_clk`` (500 MHz) and
+``mgmt_clk`` (250 MHz). Every transfer at the block's ports is timed against
+its interface's forwarded clock, so the chip's clock tree has to balance
+only ``core_clk``.
 
-Inside the block, core_clk reaches its registers between 504.4 and 557.7 ps
-after the pin at SS (own flat clock report, top run 8), and the timing
-models' arcs include this latency. Balance the block's ``core_clk`` pin against the chip's
-other core_clk sinks with the latency that the model gives, not with the
-pin.
+Inside the block, core_clk reaches its registers, those of the four
+partitions included, between 510.2 and 556.0 ps after the pin at SS (mean
+531.2 ps), between 374.9 and 420.8 ps at TT and between 296.1 and 344.9 ps
+at FF (own flat clock report). The timing models' arcs include this
+latency. Balance the block's ``core_clk`` pin against the chip's other
+core_clk sinks with the latency that the model gives, not with the pin.
 
 .. list-table::
    :header-rows: 1
@@ -292,15 +306,21 @@ pin.
    * - Controller TLP streams and credit limits
      - ``p<N>_port_clk``
      - 0.9 ns of 2.0 ns
-   * - AXI4-Lite
+   * - AXI4-Lite, ``axil_aresetn`` included
      - ``cfg_clk``
-     - 1.0 ns of 2.0 ns
+     - 1.0 ns of 2.0 ns, and ``axil_aresetn`` bounded to one cfg_clk cycle
+       (``set_max_delay 2000``)
    * - Management stream
      - ``mgmt_clk``
      - 1.6 ns of 4.0 ns
-   * - Resets, scan inputs and outputs, forwarded clocks
+   * - ``core_rst_n``, ``p<N>_rst_n`` and ``mgmt_rst_n``, scan inputs and
+       outputs, forwarded clocks
      - ``core_clk``
      - 0.5 ns of 1.0 ns, from the registers' mean clock arrival
+
+In scan shift every pin takes 5.0 ns of the 10 ns shift cycle, from the
+registers' mean core_clk arrival. The handoff ``LEVEL_pins.txt`` gives each
+pin's budget in both modes.
 
 All clocks are synchronous. The constraints declare no false or asynchronous
 path between them. The multicycle paths between each partition's port_clk
@@ -320,9 +340,12 @@ ports, gives what each reset does alone.
 Power
 =====
 
-VDD and VSS are M7 straps 0.544 um wide, one pair every 6.4 um across the
-block, each running over the full height. Connect each strap from M8. The
-block's static drop was analysed with every M7 strap fed along its length.
+VDD and VSS are 49 pairs of M7 straps 0.544 um wide, one pair every 6.4 um
+across the block, each running the height of the core rows (y = 1.071 to
+249.759 um). Connect each strap from M8. The block's static drop was
+analysed with every M7 strap fed along its length. Inside the block, the M7
+straps land on the M6 supply pins of each partition (nine per net, 0.288 um
+wide, across its core), and on the M6 grid over each SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -331,18 +354,21 @@ block's static drop was analysed with every M7 strap fed along its length.
      - Value
      - Run
    * - Power, typical corner, workload activity
-     - 352.8 mW
-     - top's sign-off run, top run 8
+     - 353.4 mW
+     - top's sign-off run, release run of commit c5651ca
    * - Static drop, top
-     - 0.98% VDD, 1.00% VSS, against 2.0%
-     - top's sign-off run, top run 8
+     - 1.19% VDD, 1.13% VSS, against 2.0%
+     - top's sign-off run, release run of commit c5651ca
    * - Static drop, partition
-     - 0.34%, against 1.0%
-     - partition's sign-off run, partition run 8
+     - 0.36% VDD, 0.31% VSS, against 1.0%
+     - partition's sign-off run, release run of commit c5651ca
 
-The drops of the two levels add, so the block takes 1.34% of the 3% per
-rail. The drop analysis counts each SRAM at 1.2 mW, and the power figure
-rests on the SRAM's typical-only model, so it is an estimate.
+The drops of the two levels add, so the block takes 1.55% of the 3% on VDD
+and 1.44% on VSS. The top's drop analysis counts each SRAM at 6.7 mW (5.5 mW
+from its Liberty view at workload activity and the 1.2 mW that
+``signoff/xbar_top.limits.toml`` adds) and each partition at the 14.39 mW of
+its own run. The power figure rests on the SRAM's typical-only model, so it
+is an estimate.
 
 Scan
 ====
@@ -374,10 +400,12 @@ odd number of flops.
      - true
 
 The chain lengths and polarities were traced in the final layout of the
-release run, commit 1c2e801 (37,584 flops in 40 chains, ``make handoff``'s
-scan description), and the scan-shift simulation of the same netlists
-passes on every chain. Counts include the retiming flop at each scan output.
-A lockup latch sits wherever a chain passes from one clock tree to another.
+release run of commit c5651ca (37,584 flops in 40 chains, the scan
+description of ``make handoff``), and the scan-shift simulation of the same
+netlists passes on every chain. Counts include the top's retiming flop at
+each scan output, so the partition's own description gives one flop less
+per chain (886 and 885). A lockup latch sits wherever a chain passes from
+one clock tree to another, two in chain 7 and one in each chain 13+8N.
 
 SRAM macros
 ===========
