@@ -75,24 +75,35 @@ set channel $::env(TOP_PIN_CHANNEL)
 set pair_width [expr {2 * $sram_width + $channel}]
 set row_offset [snap [expr {($port_width - 4 * $pair_width) / 2}] 0.048]
 set north_row_y [snap [expr {$north_y - $::env(TOP_MACRO_GAP) - $sram_height}] 0.048]
-set south_row_y [snap [expr {$south_y + $port_height + $::env(TOP_MACRO_GAP)}] 0.048]
+
+# Mirror the south row about the x axis, as its partitions are
+# The read data pins take the lowest 9 um of the macro. Unmirrored, the south
+# row had them at its gap to u_port2 and u_port3, and port 3's read data ran
+# west through that gap to the read mux in the band, where the global route
+# overflowed. Mirrored, they face the band as in the north row. Mirrored pins
+# sit half an M4 pitch off the north row's grid, so the south row is snapped
+# to the half pitch to keep them on the M4 tracks.
+set south_row_y [snap [expr {$south_y + $port_height + $::env(TOP_MACRO_GAP)}] 0.048 0.024]
+set south_orientations {MY R180 R0 MX}
+
 dict for {port banks} $buffers {
   set partition_x [expr {[lindex [[dict get $partitions $port] getLocation] 0] / double($dbu)}]
   set row_x [expr {$partition_x + $row_offset}]
   set y [expr {$port < 2 ? $north_row_y : $south_row_y}]
+  set orientations [expr {$port < 2 ? {} : $south_orientations}]
   dict for {bank inst} $banks {
     set x [expr {$row_x + ($bank / 2) * $pair_width + ($bank % 2) * ($sram_width + $channel)}]
-    set orientation [expr {$bank % 2 == 0 ? "MY" : "R0"}]
+    set orientation [string map $orientations [expr {$bank % 2 == 0 ? "MY" : "R0"}]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   }
 
   # Put the queue macro at the row's inner end with its pins facing the die centre
   set queue [dict get $queues $port]
   if {$port % 2 == 0} {
-    place_macro -macro_name [$queue getName] -orientation MY -exact \
+    place_macro -macro_name [$queue getName] -orientation [string map $orientations MY] -exact \
       -location [list [expr {$row_x + 4 * $pair_width}] $y]
   } else {
-    place_macro -macro_name [$queue getName] -orientation R0 -exact \
+    place_macro -macro_name [$queue getName] -orientation [string map $orientations R0] -exact \
       -location [list [expr {$row_x - $sram_width}] $y]
   }
 }
