@@ -858,11 +858,13 @@ and clock leave the outer edge together. Its arrival at the pin is held within
 100 ps of the tx registers' clock. Skew is checked flat across the
 hierarchy.
 
-As built, the partition's core tree takes 347 to 375 ps at SS, over its
-350 ps share, because its root is delayed to meet the divided tree at the
-crossing registers. The top therefore reaches the partition pins in about
-208 ps, under its 250 ps share, and the flat insertion delay of core_clk is
-at most 564 ps at SS (run record "Top: routed layout and sign-off runs").
+As built, the partition's core tree takes 301 to 326 ps at SS, inside its
+350 ps share. The rx group's clock gate and the buffers below it are SLVT
+cells, so that the group leads the rest of the divided tree without delay
+buffers on the other branches, which would delay the core tree at its root
+as much again. The top reaches the partition pins in about 215 ps, and the
+flat insertion delay of core_clk is at most 527 ps at SS (run record
+"Partition: core_clk share, three attempts").
 
 Resets
 ======
@@ -1169,10 +1171,12 @@ channel of at most 10 um, which holds the top's port buffers. The gap between
 the two partitions of a row is at most 10 um. The south pair is the same block
 mirrored about the x axis (MX). Each port's eight buffer macros sit in the
 macro row next to its own partition, in facing pairs (R0 and MY) with their pin
-edges across a routing channel of about 10 um. Each queue macro sits at the
-inner end of its row. Control pins (clock, resets, scan, AXI4-Lite and
-management) enter the west edge into the band between the macro rows. The top
-routes on M1 to M7.
+edges across a routing channel of about 10 um. The south row is mirrored
+about the x axis as well (MX and R180), so that in both rows the read data
+pins, which take one end of each macro's pin edge, face the band and the
+read mux in it. Each queue macro sits at the inner end of its row. Control
+pins (clock, resets, scan, AXI4-Lite and management) enter the west edge into
+the band between the macro rows. The top routes on M1 to M7.
 
 .. list-table::
    :header-rows: 1

@@ -394,3 +394,69 @@ each run that decided something is named in the last column.
      - 0
      - 12,501
      - Second release run: clean checkout of commit c5651ca
+   * - 2026-12-21
+     - xbar_top
+     - south macro row mirrored (release build's netlist, from the floorplan)
+     - final, views, sign-off slack check
+     - +4.3 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 14 / 13
+     - 0
+     - \-
+     - Top: south macro row mirrored for the global route
+   * - 2026-12-21
+     - xbar_port
+     - clock share A: rx gate on the mux output
+     - final, clock report
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Partition: core_clk share, three attempts
+   * - 2026-12-21
+     - xbar_port
+     - clock share B: rx branch on SLVT
+     - final, sign-off slack check
+     - +42.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off)
+     - \-
+     - 0
+     - \-
+     - Partition: core_clk share, three attempts
+   * - 2026-12-21
+     - xbar_top
+     - on partition B, release floorplan
+     - final, sign-off slack check, flat checks
+     - +31.5 (sign-off, SS)
+     - 0
+     - +3.0 (sign-off, FF)
+     - \-
+     - 0
+     - \-
+     - Partition: core_clk share, three attempts
+   * - 2026-12-21
+     - xbar_port
+     - clock share C: B, whole sign-off run
+     - final, sign-off
+     - +42.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off)
+     - \-
+     - 0
+     - \-
+     - Partition: core_clk share, three attempts
+   * - 2026-12-21
+     - xbar_top
+     - on partition C: mirrored south row, registers aimed 4 ps early, 45 ps input target
+     - final, sign-off slack check, flat checks
+     - +33.8 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 18 / 22
+     - 0
+     - \-
+     - Partition: core_clk share, three attempts

@@ -96,7 +96,11 @@ export ECO_HOLD_SETUP_KEEP = 40
 # about 50 ps, because they take data at the pin against the forwarded
 # clock, and the forwarded clock leaves the pin with the other registers'
 # clock, inside the 70 ps that its window against the mean core arrival
-# leaves once uncertainty is taken off.
+# leaves once uncertainty is taken off. The lead comes first from the rx
+# branch's gate and buffers on SLVT, and delay buffers on the rest of the
+# tree only make up what that leaves, because every such buffer also delays
+# the core tree at its root (3 buffers and 372 ps of core insertion at SS in
+# the release run of commit c5651ca, against the 350 ps share).
 export CLOCK_ALIGN_CORNER = slow
 export CLOCK_ALIGN_OFFSET = 12
 export CLOCK_ALIGN_STEP = 16

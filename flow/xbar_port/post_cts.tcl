@@ -102,17 +102,49 @@ if {$gate eq ""} {
 }
 puts "clock: the group $::env(CLOCK_LEAD_GROUP) leads from [$gate getName]"
 
-# Let the leading group lead by delaying the other loads of its gate's net.
-# The rx registers take data at the pin against the forwarded clock, which
-# leaves late, and the tx side takes data from the core tree, which needs
-# the divided tree late.
-set gate_net [[$gate findITerm CLK] getNet]
-set pads 0
+# Let the leading group lead. The rx registers take data at the pin against
+# the forwarded clock, which leaves late, and the tx side takes data from the
+# core tree, which needs the divided tree late.
 estimate_parasitics -placement
 set lead [expr {[group_latency $following $scene] - [group_latency $leading $scene]}]
 puts [format "clock: at %s the tree gives %s %.1f ps, the following registers %.1f ps and the core_clk registers %.1f ps" \
   $scene $::env(CLOCK_LEAD_GROUP) [group_latency $leading $scene] [group_latency $following $scene] \
   [group_latency $core_pins $scene]]
+
+# Speed up the gate and the buffers below it first. A delay buffer on the
+# other loads of the gate's net makes the following registers late, and the
+# core tree is then delayed at its root by as much again to meet them.
+set branch [list $gate]
+set nets [list [[$gate findITerm GCLK] getNet]]
+while {[llength $nets]} {
+  set below {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend branch $inst
+        lappend below [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set nets $below
+}
+set swapped 0
+foreach inst $branch {
+  set master [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} {
+    replace_cell [$inst getName] $fast
+    incr swapped
+  }
+}
+estimate_parasitics -placement
+set lead [expr {[group_latency $following $scene] - [group_latency $leading $scene]}]
+puts [format "clock: %d cells of the branch below %s on SLVT, %s leads by %.1f ps" \
+  $swapped [$gate getName] $::env(CLOCK_LEAD_GROUP) $lead]
+
+# Delay the other loads of the gate's net for the rest of the lead
+set gate_net [[$gate findITerm CLK] getNet]
+set pads 0
 while {$lead < $::env(CLOCK_LEAD) - $step / 2.0 && $pads < $most} {
   set loads {}
   foreach iterm [$gate_net getITerms] {

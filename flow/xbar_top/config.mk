@@ -111,6 +111,11 @@ export CLOCK_INVERTER_CELL = INVx5_ASAP7_75t_L
 export CLOCK_ALIGN_CORNER = slow
 export CLOCK_ALIGN_STEP = 16
 export CLOCK_ALIGN_MAX_BUFFERS = 40
+# The top's registers are aimed a little before the partitions' mean core
+# arrival. They meet each partition's rx group, which leads the divided tree
+# by about 50 ps, at the scan-out retiming registers, and landing up to half
+# a step after the mean put that crossing over 80 ps at SS.
+export CLOCK_REGISTER_OFFSET = -4
 # The forwarded clocks leave 100 ps after the core registers' mean arrival,
 # inside the half cycle that their ports are given. Their hold check takes
 # them early and the reference register late, which 20 ps missed by 72 ps
@@ -151,9 +156,11 @@ export ECO_HOLD_SETUP_KEEP = 100
 # Flat timing takes the input budgets from the mean arrival of every
 # register, the partitions' included, which is 19 to 21 ps earlier than the
 # top's own reference (top run 7), so that axil_wdata[31] held at +18.5 ps
-# here missed by 0.8 ps there in scan shift at FF. Paths from the inputs
-# into the top's own cells keep 25 ps.
-export ECO_HOLD_INPUT_TARGET = 25
+# here missed by 0.8 ps there in scan shift at FF. With the partition's rx
+# branch on SLVT the gap grew to about 38 ps at FF in scan shift
+# (axil_aresetn at +29.6 ps here and -8.1 ps flat). Paths from the inputs
+# into the top's own cells keep 45 ps.
+export ECO_HOLD_INPUT_TARGET = 45
 # Run 5's routed layout, timed one corner at a time, left the forwarded
 # clocks' hold check against the core registers at -9.5 ps (SS), -16.3 ps
 # (TT) and -8.8 ps (FF) at worst, with the controller outputs' hold against

@@ -161,9 +161,10 @@ if {[llength $partition_root] != 1 || [llength $register_root] != 1} {
 set pads 0
 puts [format "clock: top registers at %.1f ps, partition pins at %.1f ps" \
   [group_latency $register_pins $scene] [group_latency $partition_pins $scene]]
+set aim $::env(CLOCK_REGISTER_OFFSET)
 set gap [expr {[group_latency $register_pins $scene] - [group_latency $partition_pins $scene] - $inside}]
-while {abs($gap) > $step / 2.0 && $pads < $most} {
-  if {$gap < 0} {
+while {abs($gap - $aim) > $step / 2.0 && $pads < $most} {
+  if {$gap < $aim} {
     delay_loads [get_pins -of_objects $register_root -filter "direction == input"] register_root_delay
   } else {
     delay_loads [get_pins -of_objects $partition_root -filter "direction == input"] partition_root_delay
