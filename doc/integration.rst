@@ -16,10 +16,9 @@ item, and the project's own n-well check finds a tap on each of the 884
 n-wells. The README's table of targets and the pending list under
 ``signoff/`` give each open item with its figure and cause.
 
-Unless a figure names another run, it comes from the second release run,
-``make signoff`` on a clean checkout of commit c5651ca (record "Second
-release run: clean checkout of commit c5651ca"), and from ``make handoff``
-on that run's build.
+Unless a figure names another run, it comes from the release 1.0 run,
+clean checkout of commit 559ce09 (``make signoff``), and from
+``make handoff`` on that run's layouts.
 
 Views
 =====
@@ -131,8 +130,8 @@ instantiates ``xbar_port``, and for timing the hierarchy flat. In the table,
      - functional, scan shift
    * - ``xbar_port_clock_slow.txt``, ``_typical.txt``, ``_fast.txt``
      - The partition's clock report of its final layout
-       (``make xbar_port-clock-report``). At SS it ends FAIL on the open
-       share item, core_clk up to 372.0 ps against 350 ps.
+       (``make xbar_port-clock-report``). It passes at every corner, with
+       core_clk up to 325.8 ps against 350 ps at SS.
      - SS, TT, FF
      - functional
    * - ``xbar_top_clock_flat_slow.txt``, ``_typical.txt``, ``_fast.txt``
@@ -171,14 +170,14 @@ that gives its reason in the source, and no file is sourced.
      - Reference register of the core_clk budgets
      - Mean core_clk arrival (SS)
    * - ``xbar_port_func.sdc``
-     - ``u_staging.g_entry[2].stored_data[444]``
-     - 362.7 ps
+     - ``u_staging.g_entry[3].stored_data[183]``
+     - 316.7 ps
    * - ``xbar_port_shift.sdc``
-     - ``u_route.u_registers.mc_group[119]``
-     - 357.5 ps
+     - ``u_route.u_registers.window_limit[205]``
+     - 311.9 ps
    * - ``xbar_top_func.sdc``, ``xbar_top_shift.sdc``
-     - ``u_core.g_ingress[1].u_allocator.commit_seq[2]``
-     - 535.9 ps
+     - ``u_core.g_ingress[3].u_allocator.err_table[30]``
+     - 496.4 ps
 
 The target reads each handoff SDC back in a fresh OpenSTA session on the
 final netlist and SPEF at SS, and fails on a warning or on a worst slack
@@ -192,24 +191,24 @@ level alone in OpenSTA, not from the sign-off command.
      - Worst setup slack
      - Worst hold slack
    * - ``xbar_port_func.sdc``
-     - +22.68 ps
-     - +15.40 ps
+     - +37.28 ps
+     - +10.49 ps
    * - ``xbar_port_shift.sdc``
-     - +876.40 ps
-     - +25.05 ps
+     - +879.78 ps
+     - +9.82 ps
    * - ``xbar_top_func.sdc``
-     - +5.44 ps (``axil_aresetn``, below)
-     - +35.27 ps
+     - +20.51 ps
+     - +23.51 ps
    * - ``xbar_top_shift.sdc``
-     - +4,095.15 ps
-     - +34.07 ps
+     - +4,127.23 ps
+     - +30.71 ps
 
 Both OpenSTA and the sign-off command start the 2,000 ps bound on
 ``axil_aresetn`` at the arrival of ``cfg_clk_port`` at its pin, although the
 bound is set with ``-ignore_clock_latency``. The path runs through the
-routed ECO's seven plain buffers. OpenSTA puts the arrival at 744.9 ps and
-reads +5.44 ps with either SDC, and the sign-off command puts it at 742.4 ps
-and reads +9.5 ps, the top's worst setup slack at SS.
+routed ECO's six plain buffers. OpenSTA puts the arrival at 699.1 ps and
+reads +81.43 ps with either SDC, and the sign-off command puts it at
+696.4 ps and reads +85.7 ps.
 
 What the timing models cannot express
 -------------------------------------
@@ -218,8 +217,8 @@ A Liberty model knows one clock input, ``core_clk``. Every arc of the top's
 model, those of the controller, AXI4-Lite and management pins included,
 relates to it and includes the insertion delay inside the block. The forwarded
 clocks ``p<N>_port_clk``, ``cfg_clk`` and ``mgmt_clk`` are outputs with an
-arc from ``core_clk`` that carries their rising latency at the pin, 644 to
-681 ps at SS, 468 to 489 ps at TT and 371 to 381 ps at FF, as the view
+arc from ``core_clk`` that carries their rising latency at the pin, 601 to
+640 ps at SS, 441 to 458 ps at TT and 349 to 357 ps at FF, as the view
 writer reports them. The model does not say that they are divided by 2, 2
 and 4, nor on which core edge they rise.
 
@@ -276,7 +275,7 @@ ports 2 and 3 on the south edge, 2,186 per port with the port's
 its partition pin and on the same layer. The partitions of ports 2 and 3 are
 mirrored about the x axis. The other 469 signal pins enter the west edge on
 M4 and M6 between the two macro rows (y = 95.2 to 155.7 um), with
-``core_clk`` on M6 at the middle of that band (y = 125.46 um). Place the
+``core_clk`` on M6 at the middle of that band (y = 125.39 um). Place the
 controllers and the port resets north and south of the block, and the clock,
 the other resets and the scan, AXI4-Lite and management sources to its west.
 
@@ -291,8 +290,8 @@ its interface's forwarded clock, so the chip's clock tree has to balance
 only ``core_clk``.
 
 Inside the block, core_clk reaches its registers, those of the four
-partitions included, between 510.2 and 556.0 ps after the pin at SS (mean
-531.2 ps), between 374.9 and 420.8 ps at TT and between 296.1 and 344.9 ps
+partitions included, between 474.0 and 527.4 ps after the pin at SS (mean
+494.4 ps), between 349.5 and 400.1 ps at TT and between 274.1 and 331.1 ps
 at FF (own flat clock report). The timing models' arcs include this
 latency. Balance the block's ``core_clk`` pin against the chip's other
 core_clk sinks with the latency that the model gives, not with the pin.
@@ -354,19 +353,19 @@ wide, across its core), and on the M6 grid over each SRAM.
      - Value
      - Run
    * - Power, typical corner, workload activity
-     - 353.4 mW
-     - top's sign-off run, release run of commit c5651ca
+     - 352.1 mW
+     - top's sign-off run, release 1.0 run
    * - Static drop, top
-     - 1.19% VDD, 1.13% VSS, against 2.0%
-     - top's sign-off run, release run of commit c5651ca
+     - 0.98% VDD, 1.00% VSS, against 2.0%
+     - top's sign-off run, release 1.0 run
    * - Static drop, partition
-     - 0.36% VDD, 0.31% VSS, against 1.0%
-     - partition's sign-off run, release run of commit c5651ca
+     - 0.42% VDD, 0.37% VSS, against 1.0%
+     - partition's sign-off run, release 1.0 run
 
-The drops of the two levels add, so the block takes 1.55% of the 3% on VDD
-and 1.44% on VSS. The top's drop analysis counts each SRAM at 6.7 mW (5.5 mW
-from its Liberty view at workload activity and the 1.2 mW that
-``signoff/xbar_top.limits.toml`` adds) and each partition at the 14.39 mW of
+The drops of the two levels add, so the block takes 1.40% of the 3% on VDD
+and 1.37% on VSS. The top's drop analysis counts each SRAM at 6.7 to 6.8 mW
+(its Liberty view at workload activity and the 1.2 mW that
+``signoff/xbar_top.limits.toml`` adds) and each partition at the 14.40 mW of
 its own run. The power figure rests on the SRAM's typical-only model, so it
 is an estimate.
 
@@ -400,8 +399,8 @@ odd number of flops.
      - true
 
 The chain lengths and polarities were traced in the final layout of the
-release run of commit c5651ca (37,584 flops in 40 chains, the scan
-description of ``make handoff``), and the scan-shift simulation of the same
+release 1.0 run (37,584 flops in 40 chains, the scan description of
+``make handoff``), and the scan-shift simulation of the same
 netlists passes on every chain. Counts include the top's retiming flop at
 each scan output, so the partition's own description gives one flop less
 per chain (886 and 885). A lockup latch sits wherever a chain passes from
@@ -414,7 +413,10 @@ The 36 ``fakeregfile_128x64`` macros are placeholders with a typical-only
 Liberty view and no layout. The constraints derate their cell delay by 10%
 each way, and every figure that rests on their timing is an estimate. Both
 clocks of every macro are tied to core_clk, and its supply pins are on M4,
-joined by the block's M5 and M6 grid. Replace them with the chip's
-qualified two-port 128x64 macro of the same pins, and time the read path
-(the macro's clock to the partitions' staging registers, through the
-crossbar) again with that macro's views.
+joined by the block's M5 and M6 grid. The north row is placed as drawn or
+mirrored about the y axis (R0 and MY), and the south row mirrored about the
+x axis (MX and R180), so that the read data pins of both rows face the band
+between them. Replace the macros with the chip's qualified two-port 128x64
+macro of the same pins, and time the read path (the macro's clock to the
+partitions' staging registers, through the crossbar) again with that
+macro's views.

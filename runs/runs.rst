@@ -460,3 +460,25 @@ each run that decided something is named in the last column.
      - 0
      - \-
      - Partition: core_clk share, three attempts
+   * - 2026-12-21
+     - xbar_port
+     - release 1.0 (clean checkout of 559ce09)
+     - final, views, sign-off
+     - +42.4 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off)
+     - \-
+     - 0
+     - 4,595
+     - Release 1.0 run: clean checkout of commit 559ce09
+   * - 2026-12-21
+     - xbar_top
+     - release 1.0 (clean checkout of 559ce09)
+     - final, views, sign-off
+     - +33.8 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 18 / 22
+     - 0
+     - 12,436
+     - Release 1.0 run: clean checkout of commit 559ce09

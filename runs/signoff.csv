@@ -2,34 +2,34 @@ name,figure,value
 xbar_port,bench_idle_latency_cycles,12
 xbar_port,bench_line_rate_gbyte_s,62.879
 xbar_port,bench_multicast_rate_gbyte_s,62.993
-xbar_port,cell_area_um2,4608.1
+xbar_port,cell_area_um2,4595
 xbar_port,core_area_um2,6824.31
 xbar_port,die_area_um2,7244.22
 xbar_port,excepted_endpoints,12
 xbar_port,exceptions,11
-xbar_port,hold_slack_ns,0.007859
+xbar_port,hold_slack_ns,0.003503
 xbar_port,max_delays_ns,1
 xbar_port,multicycles,3
 xbar_port,period_ns,1
-xbar_port,power_mw,14.3875
-xbar_port,setup_slack_ns,0.028893
+xbar_port,power_mw,14.3978
+xbar_port,setup_slack_ns,0.042425
 xbar_port,synth_cells,19657
 xbar_port,timed_endpoints,38721
-xbar_port,wire_length_um,202860
+xbar_port,wire_length_um,203050
 xbar_top,bench_idle_latency_cycles,12
 xbar_top,bench_line_rate_gbyte_s,62.879
 xbar_top,bench_multicast_rate_gbyte_s,62.993
-xbar_top,cell_area_um2,12501.4
+xbar_top,cell_area_um2,12435.8
 xbar_top,core_area_um2,77668.6
 xbar_top,die_area_um2,78885
 xbar_top,excepted_endpoints,17527
 xbar_top,exceptions,14
-xbar_top,hold_slack_ns,0.006875
+xbar_top,hold_slack_ns,0.003112
 xbar_top,max_delays_ns,2
 xbar_top,multicycles,10
 xbar_top,period_ns,1
-xbar_top,power_mw,353.417
-xbar_top,setup_slack_ns,0.009503
-xbar_top,synth_cells,47897
+xbar_top,power_mw,352.109
+xbar_top,setup_slack_ns,0.033791
+xbar_top,synth_cells,47985
 xbar_top,timed_endpoints,65084
-xbar_top,wire_length_um,1.19558e+06
+xbar_top,wire_length_um,1.17165e+06

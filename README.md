@@ -16,24 +16,25 @@ The four partitions lie north and south, each port's eight buffer macros and
 its queue macro in the rows between them, and the top's own cells in the
 60 um band, the channels and the column between the macro rows. The picture
 is drawn by `scripts/layout_picture.py` (`make readme-picture`) from the
-final DEF of the second release run (record "Second release run: clean
-checkout of commit c5651ca"), without wires, fill, decap or taps. The routed
-pictures are in the run records.
+final DEF of the release 1.0 run (record "Release 1.0 run: clean checkout of
+commit 559ce09"), without wires, fill, decap or taps. The routed pictures
+are in the run records.
 
-**Status: not signed off.** `make signoff` on a clean checkout of commit
-c5651ca built both levels from the RTL to GDS and views and ran the sign-off
-command on each and every own check (record "Second release run: clean
-checkout of commit c5651ca"). The partition's run ends SIGNOFF PASS, 26
-checks passed. The top's run ends SIGNOFF OPEN: 27 checks passed,
-timing, gate simulation, lvs with its wells item, drc and levels among them,
-and only goals is open, on the pending list: the two rate goals, 62.879 and
-62.993 GB/s against 63. Flat timing and the flat clocks pass at SS, TT and
-FF. Of the own checks only the partition's share of the clock insertion
-misses (372.0 ps against 350 ps at SS). The first release run, of commit
-1c2e801, failed the top's setup on `axil_aresetn` by 11.7 ps and its gate
-simulation on a pin-flag assertion; the second run carries the fixes of
-both (record "Release run: clean checkout of commit 1c2e801"). The open
-items stand in signoff/pending and in the run records. The RTL is frozen
+**Status: release 1.0, not signed off.** The tag `v1.0` marks it, and the
+[release notes](doc/release_notes.rst) list its contents, verdicts, open
+items and known limitations. `make signoff` on a clean checkout of
+commit 559ce09 built both levels from the RTL to GDS and views and ran the
+sign-off command on each and every own check (record "Release 1.0 run:
+clean checkout of commit 559ce09"). The partition's run ends SIGNOFF PASS,
+26 checks passed. The top's run ends SIGNOFF OPEN: 27 checks passed, timing,
+gate simulation, lvs, drc, clocks and levels among them, and only goals is
+open, on its two rate goals, 62.879 and 62.993 GB/s against 63. Every own
+check passes: flat timing and the flat clocks at SS, TT and FF, the
+partition's share of the clock insertion (325.8 ps against 350 ps), both
+scan-shift simulations, the target check, the n-well check and the
+four-state check. With goals open, the top is not signed off. The open
+items, the two rate goals and the top's global-route overflow, stand in
+signoff/pending with their figures, causes and attempts. The RTL is frozen
 (below).
 
 ## Targets
@@ -41,11 +42,9 @@ items stand in signoff/pending and in the run records. The RTL is frozen
 Each figure names the run that made it. Timing is at SS (0.63 V, 100 C) with
 5% derates and 30/10 ps uncertainty, and hold also at TT and FF. Figures that
 rest on the SRAM's typical-only model are estimates. Unless a row says
-otherwise, every figure comes from the second release run, `make signoff` on
-a clean checkout of commit c5651ca (record "Second release run: clean
-checkout of commit c5651ca"). Its partition is byte for byte that of the
-first release run, of commit 1c2e801, and its top differs by the ECO's
-buffers on `axil_aresetn`.
+otherwise, every figure comes from the release 1.0 run, `make signoff` on a
+clean checkout of commit 559ce09 (record "Release 1.0 run: clean checkout of
+commit 559ce09").
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -56,45 +55,45 @@ buffers on `axil_aresetn`.
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top's sign-off run | met |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | partition's sign-off run | met |
 | Coverage, lines and branches | 90% | top 99.08% and 96.92%, partition 99.57% and 97.54% | sign-off runs | met |
-| Partition setup slack, func SS / TT / FF | no negative slack | +28.9 / +166.4 / +232.5 ps | partition's sign-off run | met |
-| Partition hold slack, func and shift | no negative slack | func +14.3 ps SS, +16.3 ps TT, +7.9 ps FF; shift +8.1 ps SS, +15.6 ps TT, +7.9 ps FF | partition's sign-off run | met |
-| Partition DRC, LVS, equivalence, gate simulation, power, IR | pass | pass (IR 0.36% against 1.0%, 14.39 mW) | partition's sign-off run | met |
-| Partition port registers near their mean arrival | 5% of the period | 14.6 ps at most (core_clk, SS) | partition's sign-off run | met |
-| Top sign-off setup, func SS / TT / FF | no negative slack | +9.5 / +216.7 / +280.9 ps; the first release run read -11.7 ps at SS on `axil_aresetn` | top's sign-off run | met |
-| Top sign-off hold at registers and outputs | no negative slack | func +31.1 / +21.4 / +6.9 ps, shift +32.1 / +21.4 / +9.3 ps (SS / TT / FF) | top's sign-off run | met |
-| Top gate simulation | pass | 24 of 24, all-ones and three random starts; the first release run stopped on a pin-flag assertion from random start 2 | top's sign-off run | met |
+| Partition setup slack, func SS / TT / FF | no negative slack | +42.4 / +188.0 / +236.2 ps | partition's sign-off run | met |
+| Partition hold slack, func and shift | no negative slack | func +9.5 ps SS, +11.1 ps TT, +6.6 ps FF; shift +3.5 ps SS, +11.1 ps TT, +6.6 ps FF | partition's sign-off run | met |
+| Partition DRC, LVS, equivalence, gate simulation, power, IR | pass | pass (IR 0.42% against 1.0%, 14.40 mW) | partition's sign-off run | met |
+| Partition port registers near their mean arrival | 5% of the period | 14.9 ps at most (core_clk, SS) | partition's sign-off run | met |
+| Top sign-off setup, func SS / TT / FF | no negative slack | +33.8 / +215.7 / +267.2 ps | top's sign-off run | met |
+| Top sign-off hold at registers and outputs | no negative slack | func +24.2 / +15.8 / +3.1 ps, shift +28.3 / +17.2 / +8.5 ps (SS / TT / FF) | top's sign-off run | met |
+| Top gate simulation | pass | 24 of 24, all-ones and three random starts, synthesized and final netlists | top's sign-off run | met |
 | Top electrical | buffer at every port | pass | top's sign-off run | met |
 | Top equivalence with the RTL, structure, crossings | pass | pass | top's sign-off run | met |
 | Levels (the partition's own run passed on the GDS in place) | pass | pass | top's sign-off run | met |
-| Top clocks, constraints and exceptions | pass | pass: clocks (port registers within 20.9 ps of their mean), sdc, constrained, exceptions | top's sign-off run | met |
+| Top clocks, constraints and exceptions | pass | pass: clocks (port registers within 12.7 ps of their mean), sdc, constrained, exceptions | top's sign-off run | met |
 | Top LVS and DRC | pass | pass, the wells item included; own check: a tap on each of the 884 n-wells | top's sign-off run, own well check | met |
-| Partition utilization | 62% | 62.6% after global placement (62 +- 3), 67.9% routed | own target check | met |
+| Partition utilization | 62% | 62.6% after global placement (62 +- 3), 67.7% routed | own target check | met |
 | Partition outline | about 3:1 | 147.42 x 49.14 um (3.000) | floorplan check | met |
 | Top channels | at most 10 um | 8.1 um outside and between the partitions | own target check | met |
 | Routing layers | M1 to M6 partition, M1 to M7 top | as built | both layouts | met |
 | Top detailed route | no violation | 0 violations | top's flow log | met |
-| Global route of the top | no overflow (plan review R12) | 32 tracks over after the tree and 18 after hold repair, every edge with free tracks on another layer; routed clean in detail | top's flow log and congestion maps | open |
-| SLVT share | at most 32% of cells | partition 5.9%, top 0.0%, whole design 3.2% | own target check | met |
-| Insertion delay, flat | core_clk 600 ps, divided 710 ps | core_clk 556.0 ps, port_clk 567.2 ps, cfg_clk 562.3 ps, mgmt_clk 563.7 ps (SS) | own flat clock report | met |
-| Skew, flat | 100 ps in a clock, 80 ps at crossings | core_clk 45.8 ps, port_clk 94.0 ps, crossings 73.6 ps (SS) | own flat clock report | met |
-| Partition's share of the insertion | 350 ps | 372.0 ps (core_clk, SS) | own partition clock report | open |
-| Flat timing across the hierarchy | no negative slack | func setup +11.0 ps SS, hold +27.7 ps SS and +8.0 ps FF; shift hold +25.0 ps SS and +8.0 ps FF | own flat timing | met |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.36%; top 1.19% VDD, 1.13% VSS | sign-off runs | met |
+| Global route of the top | no overflow (plan review R12) | 18 tracks over after the tree and 22 after hold repair, every edge one track over with free tracks on another layer; routed clean in detail; three attempts (pin order, M6 reserve, mirrored south macro row: best 14 and 13 with the earlier partition) | top's flow log; records "Top: south macro row mirrored for the global route" and "Partition: core_clk share, three attempts" | open |
+| SLVT share | at most 32% of cells | partition 7.1%, top 0.0%, whole design 3.7% | own target check | met |
+| Insertion delay, flat | core_clk 600 ps, divided 710 ps | core_clk 527.4 ps, port_clk 531.3 ps, cfg_clk 530.6 ps, mgmt_clk 521.8 ps (SS) | own flat clock report | met |
+| Skew, flat | 100 ps in a clock, 80 ps at crossings | core_clk 57.0 ps (FF), port_clk 96.5 ps (SS), crossings 65.0 ps (SS) | own flat clock report | met |
+| Partition's share of the insertion | 350 ps | 325.8 ps (core_clk, SS) | own partition clock report | met |
+| Flat timing across the hierarchy | no negative slack | func setup +19.9 ps SS, hold +24.2 ps SS and +6.8 ps FF; shift hold +26.0 ps SS and +6.8 ps FF | own flat timing | met |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.42% VDD, 0.37% VSS; top 0.98% VDD, 1.00% VSS | sign-off runs | met |
 | Scan shift of every chain | pass | partition 8 chains (7,086 flops), top 40 chains (37,584 flops): SCAN PASS | own scan-shift simulation | met |
 | Four-state check | no unknown control output after reset, ready and valid pins low up to R+8 | 62 outputs known, 15 pins low, from an unknown start and from the start that skips the run-on | own four-state check | met |
-| Partition cells | about 24,000 placed | 19,657 synthesized, 24,126 placed, 28,310 routed without taps, fill and decap | sign-off run and own cell-growth table | met at placement |
-| Top's own cells | about 18,500 | 47,897 synthesized (sign-off count), 84,129 placed, 98,867 routed without taps, fill and decap | sign-off run, own cell-growth table of the first release run | off the estimate |
+| Partition cells | about 24,000 placed | 19,657 synthesized, 24,126 placed, 28,251 routed without taps, fill and decap | sign-off run; placed count from the cell-growth table of the first release run, whose placement this run's equals | met at placement |
+| Top's own cells | about 18,500 | 47,985 synthesized (sign-off count), 100,120 routed without taps, fill and decap (sign-off count) | top's sign-off run, own cell-growth table | off the estimate |
 
-Clocks by corner, flat from the top's core_clk port on the release run's
-layouts, in ps (record "Clocks by corner and the two named risks"):
+Clocks by corner, flat from the top's core_clk port on the release 1.0 run's
+layouts, in ps (record "Release 1.0 run: clean checkout of commit 559ce09"):
 
 | Figure | Limit | SS | TT | FF |
 |---|---|---|---|---|
-| core_clk insertion, largest | 600 | 556.0 | 420.8 | 344.9 |
-| Divided clocks' insertion, largest (port_clk, cfg_clk, mgmt_clk) | 710 | 567.2 | 406.9 | 319.4 |
-| Skew within core_clk / within each port_clk | 100 | 45.8 / 94.0 | 45.9 / 61.6 | 48.8 / 43.6 |
-| Skew at the crossings, worst pair | 80 | 73.6 (core_clk and p1's port_clk) | 60.3 | 55.4 |
-| Partition alone, core_clk insertion, largest | 350 | 372.0 | 267.8 | 210.9 |
+| core_clk insertion, largest | 600 | 527.4 | 400.1 | 331.1 |
+| Divided clocks' insertion, largest (port_clk, cfg_clk, mgmt_clk) | 710 | 531.3 | 381.6 | 300.7 |
+| Skew within core_clk / within each port_clk | 100 | 53.4 / 96.5 | 50.6 / 55.2 | 57.0 / 31.6 |
+| Skew at the crossings, worst pair | 80 | 65.0 (core_clk and p3's port_clk) | 44.3 | 34.8 |
+| Partition alone, core_clk insertion, largest | 350 | 325.8 | 233.3 | 182.9 |
 
 The egress staging depth is 6 beats, chosen by the plan's rule: depth 4
 gave 61.4 GB/s of multicast with the link's ready pattern, depth 6 gives the
@@ -102,10 +101,10 @@ link's rate, and the placed partition at depth 6 lies nearest 24,000 cells
 (run record "Egress staging depth"). The top's own logic is 2.6 times its
 estimate at synthesis: the chunk tables in flops, the crossbar and the
 management queues make up most of it (see the specification, Departures from
-the plan). Placement adds about 30,000 buffers (timing-driven placement,
-ports, design repair), and the tree and hold repair about 15,000 hold cells
+the plan). Placement adds about 29,000 buffers (timing-driven placement,
+ports, design repair), and the tree and hold repair about 16,000 hold cells
 and the clock trees; the cell-growth tables by class are in the release
-run's record.
+1.0 run's record.
 
 ## RTL freeze
 
@@ -148,7 +147,7 @@ result is rebuilt from committed files.
 |---|---|
 | `rtl/` | The RTL, one module per file; `xbar_pkg.sv` holds the shared constants |
 | `tb/` | The top-level testbench, its reference model, the macro and cell models, unit benches |
-| `doc/` | Specification, interface, integration notes, plan review, protocol models |
+| `doc/` | Specification, interface, integration notes, plan review, protocol models, release notes |
 | `model/` | The protocol models |
 | `constraints/` | Constraints by level and mode |
 | `flow/` | Floorplan, pin, power-grid, scan, placement and clock scripts by level |
