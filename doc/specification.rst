@@ -1367,7 +1367,16 @@ count of writes:
      - 4 bytes
 
 A capacity run with ideal controllers shows one beat per core cycle (64 GB/s)
-on every port in both directions.
+on every port in both directions. The testbench counts a beat whatever it
+holds, so every write in this run fills each of its beats, and a beat counted
+is 64 bytes of TLP moved. Each write is 4 to 64 beats long, drawn evenly, and
+carries 244 to 4,084 bytes of payload with a 3-dword header or 240 to 4,080
+bytes with a 4-dword header. Four beats is the shortest write whose header
+credits the posted pool covers at one beat per cycle (see Credit loop), and 64
+beats is the longest write whose last beat can be full within 4,096 bytes of
+payload. The run measures over 40 link frames (5,200 cycles), in which one
+lost beat reads 63.988 GB/s, and every port must show 64.000 GB/s in both
+directions.
 
 Results
 =======
@@ -1401,8 +1410,8 @@ it stands, with the link's pacing in the rate runs.
      - met
    * - lowest port rate, ideal controllers
      - ``+test=capacity``
-     - 64 GB/s
-     - 63.988
+     - 64.000 GB/s
+     - 64.000
      - met
 
 The rate of a single write size is measured by adding ``+bytes=N`` to the

@@ -51,7 +51,7 @@ commit 559ce09").
 | Line rate, every port each way | at least 63 GB/s | 62.879 GB/s | bench `+test=workload`, sign-off bench | open |
 | Multicast rate at each destination | at least 63 GB/s | 62.993 GB/s | bench `+test=multicast`, sign-off bench | open |
 | Idle cut-through latency | at most 20 cycles | 12 cycles; 8, 10, 10 and 12 for 1, 2, 3 and 4 or more beats, as the specification's cycle table gives | bench `+test=latency`, sign-off bench | met |
-| Capacity with ideal controllers | 64 GB/s | 63.988 GB/s | bench `+test=capacity`, top's sign-off run | met |
+| Capacity with ideal controllers, writes of 4 to 64 full beats | 64.000 GB/s, one beat per cycle | 64.000 GB/s | bench `+test=capacity`, top's sign-off bench on the release 1.0 RTL | met |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top's sign-off run | met |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | partition's sign-off run | met |
 | Coverage, lines and branches | 90% | top 99.08% and 96.92%, partition 99.57% and 97.54% | sign-off runs | met |
