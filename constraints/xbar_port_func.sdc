@@ -40,14 +40,16 @@ set_input_delay -clock port_clk_out -min 0 $controller_inputs
 set_output_delay -clock port_clk_out -max 910 $controller_outputs
 set_output_delay -clock port_clk_out -min -10 $controller_outputs
 
-# Controller pin flag
+# Controller pin flags
 # pins_open runs on core_clk and gates rx_ready and tx_valid with its port_clk
 # copy. It rises while the copy is low and falls with the divider parked, so
-# it never moves a pin, and the pins change only where port_clk rises
-# (assertion controller_pins_on_port_edges in xbar_port). Its paths to the
-# pins take the two core cycles of a port_clk launch. It is the only core_clk
-# register behind those pins, and the exception names its clock because the
-# scan swap replaces every register instance.
+# it never moves a pin. port_open, also on core_clk, changes only on edges
+# where port_clk rises (assertion port_open_on_port_edges in xbar_port_reset).
+# The pins therefore change only where port_clk rises (assertion
+# controller_pins_on_port_edges in xbar_port), and the flags' paths to the
+# pins take the two core cycles of a port_clk launch. They are the only
+# core_clk registers behind those pins, and the exception names their clock
+# because the scan swap replaces every register instance.
 set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_ports {rx_ready tx_valid}]
 set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_ports {rx_ready tx_valid}]
 
@@ -99,8 +101,8 @@ set_input_delay {*}$core_side -min 40 [get_ports {xbar_data[*] xbar_valid xbar_s
 # partition keeps 320 ps from its inner-edge register.
 set_output_delay {*}$core_side -max 650 [get_ports {slot_return[*]}]
 # Management injection tests its credits in 420 ps after 180 ps of buffer and wire.
-set_output_delay {*}$core_side -max 600 [get_ports {xbar_fc_free[*]}]
-set_output_delay {*}$core_side -min 0 [get_ports {slot_return[*] xbar_fc_free[*]}]
+set_output_delay {*}$core_side -max 600 [get_ports {xbar_fc_free}]
+set_output_delay {*}$core_side -min 0 [get_ports {slot_return[*] xbar_fc_free}]
 
 # Beats and route to the buffer
 # buf_data goes straight to the macros' write data: 30 ps buffer, 200 ps of
@@ -117,11 +119,11 @@ set_output_delay {*}$core_side -min 0 [get_ports {buf_* route_*}]
 set_input_delay {*}$core_side -max 400 [get_ports {free_*}]
 set_input_delay {*}$core_side -min 40 [get_ports {free_*}]
 
-# Routing-register broadcast
-# One register-file write reaches all four partitions: 60 ps clock-to-output,
-# 300 ps of wire and repeaters across the die, 30 ps buffer, so 400 ps.
-set_input_delay {*}$core_side -max 400 [get_ports {reg_*}]
-set_input_delay {*}$core_side -min 40 [get_ports {reg_*}]
+# Routing-register broadcast and the injected TLP's credits
+# One top register reaches all four partitions: 60 ps clock-to-output, 300 ps
+# of wire and repeaters across the die, 30 ps buffer, so 400 ps.
+set_input_delay {*}$core_side -max 400 [get_ports {reg_* xbar_inject_*}]
+set_input_delay {*}$core_side -min 40 [get_ports {reg_* xbar_inject_*}]
 
 # Port reset handshake and core reset
 # Both come from top registers: 60 ps clock-to-output, 200 ps wire, 30 ps buffer.

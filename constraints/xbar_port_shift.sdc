@@ -43,14 +43,14 @@ set_false_path -hold -from [get_ports port_rst_n]
 # Top side, on core_clk from the mean register arrival
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival core_clk]
-set top_inputs [get_ports {xbar_data[*] xbar_valid xbar_sop xbar_eop xbar_err free_* reg_* drain_done rst_n port_index[*] scan_in[*]}]
-set top_outputs [get_ports {slot_return[*] xbar_fc_free[*] buf_* route_* drain_request scan_out[*]}]
+set top_inputs [get_ports {xbar_data[*] xbar_valid xbar_sop xbar_eop xbar_err xbar_inject_* free_* reg_* drain_done rst_n port_index[*] scan_in[*]}]
+set top_outputs [get_ports {slot_return[*] xbar_fc_free buf_* route_* drain_request scan_out[*]}]
 set_input_delay {*}$core_side -max 5000 $top_inputs
 # The top's registers launch these in shift as in the functional mode, so
 # none changes earlier than 40 ps after the edge, their fastest
 # clock-to-output; scan_in and the tied port_index keep 0.
 set_input_delay {*}$core_side -min 0 $top_inputs
-set_input_delay {*}$core_side -min 40 [get_ports {xbar_data[*] xbar_valid xbar_sop xbar_eop xbar_err free_* reg_* drain_done rst_n}]
+set_input_delay {*}$core_side -min 40 [get_ports {xbar_data[*] xbar_valid xbar_sop xbar_eop xbar_err xbar_inject_* free_* reg_* drain_done rst_n}]
 set_output_delay {*}$core_side -max 5000 $top_outputs
 set_output_delay {*}$core_side -min 0 $top_outputs
 

@@ -97,11 +97,14 @@ set_output_delay -clock mgmt_clk_port -min 0 $mgmt_outputs
 # Pin flags of the AXI4-Lite and management ports
 # cfg_pins_open and mgmt_pins_open run on core_clk and gate the readies and
 # valids with their copies on cfg_clk and mgmt_clk. Each rises while its copy
-# is low and falls with the dividers parked, so it never moves a pin, and the
-# pins change only where their clocks rise (assertions axil_pins_on_cfg_edges
-# and mgmt_pins_on_mgmt_edges in xbar_top). Their paths to the pins take the
-# cycle of a cfg_clk or mgmt_clk launch. Each flag is the only core_clk
-# register behind its pins, and the exceptions name the clock because the
+# is low and falls with the dividers parked, so it never moves a pin. The
+# domain flags axil_open and mgmt_open, also on core_clk, change only on edges
+# where their clocks rise (assertions axil_open_on_cfg_edges and
+# mgmt_open_on_mgmt_edges in xbar_reset_control). The pins therefore change
+# only where their clocks rise (assertions axil_pins_on_cfg_edges and
+# mgmt_pins_on_mgmt_edges in xbar_top), and the flags' paths to the pins take
+# the cycle of a cfg_clk or mgmt_clk launch. These flags are the only core_clk
+# registers behind the pins, and the exceptions name the clock because the
 # scan swap replaces every register instance.
 set cfg_gated_pins [get_ports {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}]
 set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to $cfg_gated_pins

@@ -58,19 +58,26 @@ module xbar_axil_slave (
   logic read_cut;
   logic cut_write;
   logic cut_read;
-  logic write_response_owed;
+  logic [1:0] write_responses;
+  logic [1:0] write_responses_next;
+  logic [1:0] write_responses_kept;
+  logic [1:0] bresp_next;
+  logic write_room_next;
+  logic [1:0] bresp_waiting;
   logic read_response_owed;
-  logic write_response_owed_next;
   logic read_response_owed_next;
 
   // Issue and completion
   // An access that was partly or wholly accepted while the core closed for a reset is answered
   // SLVERR here and never reaches the register file, even when it completes after the release.
+  // A write whose address and data are both held goes first, whatever responses wait for BREADY,
+  // so a later read never passes it. Its response has room because a write is taken only while
+  // fewer than two write responses are owed.
   assign response_arrived = busy & (response_toggle == request_toggle);
   assign response_code = core_ready ? RESP_OKAY : RESP_SLVERR;
-  assign issue_write = ~busy & write_address_held & write_data_held & ~write_response_owed & ~write_cut;
+  assign issue_write = ~busy & write_address_held & write_data_held & ~write_cut;
   assign issue_read = ~busy & ~issue_write & read_address_held & ~read_response_owed & ~read_cut;
-  assign cut_write = ~busy & write_address_held & write_data_held & ~write_response_owed & write_cut;
+  assign cut_write = ~busy & write_address_held & write_data_held & write_cut;
   assign cut_read = ~busy & ~issue_write & read_address_held & ~read_response_owed & read_cut;
   assign write_finished = (response_arrived & request_write) | cut_write;
   assign read_finished = (response_arrived & ~request_write) | cut_read;
@@ -79,6 +86,10 @@ module xbar_axil_slave (
   assign write_address_held_next = (write_address_held & ~write_finished) | (awvalid & awready);
   assign write_data_held_next = (write_data_held & ~write_finished) | (wvalid & wready);
   assign read_address_held_next = (read_address_held & ~read_finished) | (arvalid & arready);
+
+  // Take a new write only with room for its response
+  // A write stays held from its first handshake to its response, so at most one is in progress.
+  assign write_room_next = write_responses_next != 2'd2;
 
   // Accept addresses and data
   always_ff @(posedge clk) begin
@@ -93,8 +104,8 @@ module xbar_axil_slave (
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
       read_address_held <= read_address_held_next;
-      awready <= core_ready & ~write_address_held_next;
-      wready <= core_ready & ~write_data_held_next;
+      awready <= core_ready & ~write_address_held_next & write_room_next;
+      wready <= core_ready & ~write_data_held_next & write_room_next;
       arready <= core_ready & ~read_address_held_next;
     end
   end
@@ -149,32 +160,46 @@ module xbar_axil_slave (
   end
 
   // Keep each response owed until the master takes it
-  assign write_response_owed_next = (write_response_owed & ~(bvalid & bready)) | write_finished;
+  // Up to two write responses wait in order, the oldest on bresp.
+  assign write_responses_kept = write_responses - 2'(bvalid & bready);
+  assign write_responses_next = write_responses_kept + 2'(write_finished);
+  assign bresp_next = cut_write ? RESP_SLVERR : response_code;
   assign read_response_owed_next = (read_response_owed & ~(rvalid & rready)) | read_finished;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_response_owed <= 1'b0;
+      write_responses <= 2'd0;
       read_response_owed <= 1'b0;
     end else begin
-      write_response_owed <= write_response_owed_next;
+      write_responses <= write_responses_next;
       read_response_owed <= read_response_owed_next;
     end
   end
 
   // Write response
-  // A core reset withdraws a response that is waiting for BREADY. It is offered again as
-  // SLVERR once the core is back, because the access was cut by the reset.
+  // A core reset withdraws the responses that are waiting for BREADY. They are offered again as
+  // SLVERR once the core is back, because the accesses were cut by the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bvalid <= 1'b0;
       bresp <= RESP_OKAY;
+      bresp_waiting <= RESP_OKAY;
     end else begin
-      bvalid <= write_response_owed_next & core_ready;
-      if (write_finished) begin
-        bresp <= cut_write ? RESP_SLVERR : response_code;
-      end else if (!core_ready && write_response_owed_next) begin
+      bvalid <= write_responses_next != 2'd0 && core_ready;
+      if (!core_ready) begin
         bresp <= RESP_SLVERR;
+        bresp_waiting <= RESP_SLVERR;
+      end else begin
+        if (write_responses_kept == 2'd0) begin
+          if (write_finished) begin
+            bresp <= bresp_next;
+          end
+        end else if (bvalid && bready) begin
+          bresp <= bresp_waiting;
+        end
+        if (write_finished && write_responses_kept == 2'd1) begin
+          bresp_waiting <= bresp_next;
+        end
       end
     end
   end
@@ -217,6 +242,8 @@ module xbar_axil_slave (
     $past(1'b1) |-> bvalid && !bready && core_ready |=> bvalid && $stable(bresp));
   read_held_until_ready : assert property (@(posedge clk) disable iff (reset_cycles !== 2'd3 || rst_n !== 1'b1)
     $past(1'b1) |-> rvalid && !rready && core_ready |=> rvalid && $stable(rdata) && $stable(rresp));
+  write_response_room : assert property (@(posedge clk) disable iff (reset_cycles !== 2'd3 || rst_n !== 1'b1)
+    $past(1'b1) |-> write_finished |-> write_responses_kept != 2'd2);
   one_access_in_flight : assert property (@(posedge clk) disable iff (reset_cycles !== 2'd3 || rst_n !== 1'b1)
     $past(1'b1) |-> busy |-> !(issue_write || issue_read));
   request_stable_while_busy : assert property (@(posedge clk) disable iff (reset_cycles !== 2'd3 || rst_n !== 1'b1)

@@ -37,7 +37,7 @@ module xbar_core
   output logic [NUM_PORTS-1:0] xbar_eop,
   output logic [NUM_PORTS-1:0] xbar_err,
   input logic [NUM_PORTS-1:0][1:0] slot_return,
-  input logic [NUM_PORTS-1:0][2:0] xbar_fc_free,
+  input logic [NUM_PORTS-1:0] xbar_fc_free,
 
   // Port reset handshake
   input logic [NUM_PORTS-1:0] drain_request,
@@ -55,7 +55,6 @@ module xbar_core
   // Injection from the management stream
   input logic inject_valid,
   input logic [1:0] inject_dest,
-  input logic [1:0] inject_class,
   input logic inject_two_beats,
   input logic [MGMT_INJECT_BEATS-1:0][BEAT_BITS-1:0] inject_data,
   output logic inject_started,
@@ -280,7 +279,6 @@ module xbar_core
     .xbar_fc_free(xbar_fc_free),
     .inject_valid(inject_valid),
     .inject_dest(inject_dest),
-    .inject_class(inject_class),
     .inject_two_beats(inject_two_beats),
     .inject_started(inject_started),
     .inject_done(inject_done),

@@ -52,12 +52,11 @@ module xbar_fanout_arbiter
   // Staging slots and transmit credits
   input logic [NUM_PORTS-1:0][1:0] slot_return,
   input logic mgmt_slot_return,
-  input logic [NUM_PORTS-1:0][2:0] xbar_fc_free,
+  input logic [NUM_PORTS-1:0] xbar_fc_free,
 
   // Injection
   input logic inject_valid,
   input logic [1:0] inject_dest,
-  input logic [1:0] inject_class,
   input logic inject_two_beats,
   output logic inject_started,
   output logic inject_done,
@@ -107,6 +106,7 @@ module xbar_fanout_arbiter
 
   // Injection
   logic [NUM_PORTS-1:0] inject_active;
+  logic [NUM_PORTS-1:0][SLOT_COUNT_BITS-1:0] inject_lead;
   logic inject_armed;
   logic [6:0] inject_ahead;
   logic inject_busy;
@@ -347,18 +347,18 @@ module xbar_fanout_arbiter
     end
   end
 
-  // Decide injection: only at a TLP boundary of its output, with its credit
-  // class free, and after every entry queued ahead of it has left
+  // Decide injection: only at a TLP boundary of its output, with its credits
+  // free, after every entry queued ahead of it has left, and once the staging
+  // FIFO has sent the previous injected TLP, whose credits the partition counts
+  // only when it leaves
   assign inject_busy = (inject_active != '0) | inject_started | inject_done;
   assign inject_arrive = inject_valid & ~inject_armed & ~inject_busy;
 
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      logic class_free;
-      class_free = ((inject_class == 2'd0) & xbar_fc_free[o][0]) | ((inject_class == 2'd1) & xbar_fc_free[o][1])
-                   | ((inject_class == 2'd2) & xbar_fc_free[o][2]);
       inject_ready[o] = inject_valid & inject_armed & ~inject_busy & (inject_dest == 2'(o))
-                        & (inject_ahead == '0) & class_free & ~drain_active[o] & ~mgmt_reset;
+                        & (inject_ahead == '0) & xbar_fc_free[o] & (inject_lead[o] == '0)
+                        & ~drain_active[o] & ~mgmt_reset;
       idle[o] = ~head_valid[o] & ~inject_active[o];
       inject_first[o] = idle[o] & inject_ready[o] & can_take[o];
       inject_second[o] = inject_active[o] & can_take[o];
@@ -451,6 +451,26 @@ module xbar_fanout_arbiter
         end else begin
           head_eop[o] <= stay_eop[o];
           head_last[o] <= stay_last[o];
+        end
+      end
+    end
+  end
+
+  // Count the staging beats up to the last injected one until they have left
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_lead <= '0;
+    end else begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        if (drain_active[o]) begin
+          inject_lead[o] <= '0;
+        end else if (inject_finish[o]) begin
+          inject_lead[o] <= SLOT_COUNT_BITS'(EGRESS_STAGING_DEPTH) - slot_count[o] + SLOT_COUNT_BITS'(take_slot[o])
+                            - SLOT_COUNT_BITS'(slot_return[o]);
+        end else if (inject_lead[o] > SLOT_COUNT_BITS'(slot_return[o])) begin
+          inject_lead[o] <= inject_lead[o] - SLOT_COUNT_BITS'(slot_return[o]);
+        end else begin
+          inject_lead[o] <= '0;
         end
       end
     end
@@ -595,6 +615,8 @@ module xbar_fanout_arbiter
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_check
     slot_count_bound : assert property (@(posedge clk) disable iff (reset_cycles !== 2'd3 || rst_n !== 1'b1)
       $past(1'b1) |-> slot_count[o] <= SLOT_COUNT_BITS'(EGRESS_STAGING_DEPTH));
+    inject_lead_bound : assert property (@(posedge clk) disable iff (reset_cycles !== 2'd3 || rst_n !== 1'b1)
+      $past(1'b1) |-> inject_lead[o] <= SLOT_COUNT_BITS'(EGRESS_STAGING_DEPTH) - slot_count[o]);
     grant_has_slot : assert property (@(posedge clk) disable iff (reset_cycles !== 2'd3 || rst_n !== 1'b1)
       $past(1'b1) |-> !take_slot[o] || can_take[o]);
     front_pop_has_entry : assert property (@(posedge clk) disable iff (reset_cycles !== 2'd3 || rst_n !== 1'b1)

@@ -42,6 +42,7 @@ module xbar_mgmt_stream
   output logic inject_valid,
   output logic [1:0] inject_dest,
   output logic [1:0] inject_class,
+  output logic [8:0] inject_credits,
   output logic inject_two_beats,
   output logic [MGMT_INJECT_BEATS-1:0][BEAT_BITS-1:0] inject_data,
   input logic inject_started,
@@ -75,6 +76,7 @@ module xbar_mgmt_stream
   logic [4:0] header_type;
   logic header_with_data;
   logic [1:0] header_class;
+  logic [8:0] header_credits;
 
   // Staging, core_clk
   logic [BEAT_BITS-1:0] staging_data [MGMT_STAGING_DEPTH];
@@ -121,6 +123,15 @@ module xbar_mgmt_stream
   // Classify the header in the first word
   assign header_with_data = word_data[FMT_LSB + 1];
   assign header_type = word_data[TYPE_MSB:TYPE_LSB];
+
+  xbar_header_decode u_header_decode (
+    .header(word_data),
+    .fc_class(),
+    .data_credits(header_credits),
+    .data_dwords(),
+    .memory_write(),
+    .address()
+  );
 
   always_comb begin
     if (header_type == TYPE_CPL || header_type == TYPE_CPL_LOCKED) begin
@@ -178,6 +189,7 @@ module xbar_mgmt_stream
     if (word_taken && word_sop) begin
       inject_dest <= word_dest;
       inject_class <= header_class;
+      inject_credits <= header_credits;
     end
     if (word_taken && word_eop) begin
       inject_two_beats <= word_slot >= BEAT_SLOTS;

@@ -64,7 +64,9 @@ module xbar_port
   input logic xbar_eop,
   input logic xbar_err,
   output logic [1:0] slot_return,
-  output logic [2:0] xbar_fc_free,
+  input logic [1:0] xbar_inject_class,
+  input logic [8:0] xbar_inject_credits,
+  output logic xbar_fc_free,
 
   // Routing-register broadcast
   input logic reg_write,
@@ -85,6 +87,8 @@ module xbar_port
   logic logic_reset;
   logic pins_open;
   logic pins_open_port;
+  logic port_open;
+  logic handshake_open;
   logic rx_ready_q;
   logic tx_valid_q;
   logic rx_valid_open;
@@ -144,6 +148,7 @@ module xbar_port
     .logic_reset(logic_reset),
     .port_reset(port_reset),
     .pins_open(pins_open),
+    .port_open(port_open),
     .port_side_logic_reset(port_side_logic_reset),
     .port_side_port_reset(port_side_port_reset),
     .port_side_rx_stop(port_side_rx_stop)
@@ -157,11 +162,13 @@ module xbar_port
   // core_clk flag is low there. The controller's valid and ready are gated by the copy, so a word
   // that the pins hide, such as the closing word that tx offers before R+8, is held and not
   // counted as taken. The flag rises while the copy is low and falls with the divider parked, so
-  // the pins change only on port_clk edges.
-  assign rx_ready = rx_ready_q & pins_open_port & pins_open;
-  assign tx_valid = tx_valid_q & pins_open_port & pins_open;
-  assign rx_valid_open = rx_valid & pins_open_port;
-  assign tx_ready_open = tx_ready & pins_open_port;
+  // the pins change only on port_clk edges. port_open closes the handshake from a port reset and
+  // also changes only where port_clk rises.
+  assign handshake_open = pins_open_port & port_open;
+  assign rx_ready = rx_ready_q & handshake_open & pins_open;
+  assign tx_valid = tx_valid_q & handshake_open & pins_open;
+  assign rx_valid_open = rx_valid & handshake_open;
+  assign tx_ready_open = tx_ready & handshake_open;
 
   // Port clock, bypassed in scan shift
   xbar_clock_divider #(
@@ -340,6 +347,8 @@ module xbar_port
     .load_high_sop(load_high_sop),
     .close_now(close_now),
     .withdraw(withdraw),
+    .inject_class(xbar_inject_class),
+    .inject_credits(xbar_inject_credits),
     .xbar_fc_free(xbar_fc_free)
   );
 

@@ -12,6 +12,7 @@ module xbar_port_reset (
   output logic logic_reset,
   output logic port_reset,
   output logic pins_open,
+  output logic port_open,
 
   // Copies for port_clk registers, changed only on edges where port_clk does not rise
   output logic port_side_logic_reset,
@@ -118,6 +119,17 @@ module xbar_port_reset (
     end
   end
 
+  // Close the controller's handshake as soon as the port reset is seen
+  // The port_clk registers take the port reset only through the quiet-edge copies below, several
+  // core cycles later, and a short reset can end before that. The flag hides rx_ready and tx_valid,
+  // and stops both handshakes, from the first port_clk edge after the synchronizer output falls
+  // until the port side has left the port reset. It changes only where port_clk rises.
+  always_ff @(posedge core_clk) begin
+    if (port_edge) begin
+      port_open <= port_sync_n && !port_reset && !port_side_port_reset;
+    end
+  end
+
   // Publish to the port side on quiet edges only
   // The port side takes the logic reset only once rst_n is high again. Under it the transmitter
   // closes an open TLP, and that word must not reach the link while the core reset holds.
@@ -133,6 +145,8 @@ module xbar_port_reset (
   // The flag crosses to port_clk on quiet edges only, as every crossing register does
   pins_open_on_quiet_edges : assert property (@(posedge core_clk) disable iff (logic_reset !== 1'b0)
     port_edge |=> $stable(pins_open));
+  port_open_on_port_edges : assert property (@(posedge core_clk) disable iff (logic_reset !== 1'b0)
+    !port_edge |=> $stable(port_open));
 `endif
 
 endmodule

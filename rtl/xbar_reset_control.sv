@@ -25,12 +25,14 @@ module xbar_reset_control (
 
   // AXI4-Lite domain
   output logic axil_rst_n,
+  output logic axil_open,
 
   // Management domain
   output logic mgmt_reset,
   input logic mgmt_drain_done,
   output logic mgmt_domain_rst_n,
-  output logic mgmt_link_rst_n
+  output logic mgmt_link_rst_n,
+  output logic mgmt_open
 );
 
   localparam int LOGIC_RELEASE_DELAY = 8;
@@ -256,6 +258,23 @@ module xbar_reset_control (
   // afterwards must find the staging out of reset.
   assign mgmt_reset = mgmt_request | ~mgmt_link_rst_n;
 
+  // Close each domain's handshake as soon as its reset is seen
+  // The domain registers take their reset several core cycles later, at edges of their own clock,
+  // and a short reset can end before that. These flags hide the readies and valids, and stop the
+  // handshakes, from the first edge of the domain's clock after the synchronizer output falls
+  // until the domain has run out of its reset. They change only where their clock rises.
+  always_ff @(posedge core_clk) begin
+    if (cfg_rises_next) begin
+      axil_open <= axil_sync_n & ~axil_request & axil_rst_n;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (mgmt_rises_next) begin
+      mgmt_open <= mgmt_sync_n & ~mgmt_reset;
+    end
+  end
+
 `ifndef SYNTHESIS
   // Arm the checks after three cycles with the dividers held
   // A random start can show a reset for a cycle or two and can hold any count, so the first
@@ -292,6 +311,12 @@ module xbar_reset_control (
     $past(1'b1) |-> !cfg_update_enable && divider_rst_n |=> $stable(cfg_pins_open));
   mgmt_pins_on_quiet_edges : assert property (@(posedge core_clk) disable iff (reset_cycles !== 2'd3 || scan_mode)
     $past(1'b1) |-> !mgmt_update_enable && divider_rst_n |=> $stable(mgmt_pins_open));
+
+  // The domain flags move only where their clocks rise
+  axil_open_on_cfg_edges : assert property (@(posedge core_clk) disable iff (reset_cycles !== 2'd3 || scan_mode)
+    $past(1'b1) |-> !cfg_rises_next |=> $stable(axil_open));
+  mgmt_open_on_mgmt_edges : assert property (@(posedge core_clk) disable iff (reset_cycles !== 2'd3 || scan_mode)
+    $past(1'b1) |-> !mgmt_rises_next |=> $stable(mgmt_open));
 
   // Logic first runs on edge R+8
   logic_after_dividers : assert property (@(posedge core_clk) disable iff (reset_cycles !== 2'd3)

@@ -199,6 +199,8 @@ module xbar_rx_credits
   end
 
   // Never advertise more than the pool less what the held chunks will return
+  // The limits restart at port_clk edges while the port side holds its copy of a reset, so the
+  // checks wait for that copy to clear as well as the core-side flags.
   for (genvar c = 0; c < CLASSES; c++) begin : g_pool_check
     logic [HB-1:0] header_open;
     logic [DB-1:0] data_open;
@@ -207,10 +209,12 @@ module xbar_rx_credits
     assign data_open = limit_data[c] - consumed_data[c];
 
     header_within_pool : assert property (@(posedge core_clk)
-      disable iff (reset_cycles !== 2'd3 || logic_reset !== 1'b0 || port_reset !== 1'b0)
+      disable iff (reset_cycles !== 2'd3 || logic_reset !== 1'b0 || port_reset !== 1'b0
+                   || port_side_logic_reset !== 1'b0 || port_side_port_reset !== 1'b0)
       $past(1'b1) |-> 32'(header_open) + 32'(held_header[c]) <= 32'(HEADER_POOL[c]));
     data_within_pool : assert property (@(posedge core_clk)
-      disable iff (reset_cycles !== 2'd3 || logic_reset !== 1'b0 || port_reset !== 1'b0)
+      disable iff (reset_cycles !== 2'd3 || logic_reset !== 1'b0 || port_reset !== 1'b0
+                   || port_side_logic_reset !== 1'b0 || port_side_port_reset !== 1'b0)
       $past(1'b1) |-> 32'(data_open) + 32'(held_data[c]) <= 32'(DATA_POOL[c]));
   end
 `endif

@@ -171,7 +171,7 @@ module xbar_rx_gearbox
   always_comb begin
     next_sop = beat_sop;
     next_eop = beat_eop;
-    next_err = beat_err;
+    next_err = beat_err && beat_eop;
     if (closing) begin
       next_sop = 1'b0;
       next_eop = 1'b1;

@@ -185,7 +185,7 @@ module xbar_top
   logic [NUM_PORTS-1:0] xbar_eop;
   logic [NUM_PORTS-1:0] xbar_err;
   logic [NUM_PORTS-1:0][1:0] slot_return;
-  logic [NUM_PORTS-1:0][2:0] xbar_fc_free;
+  logic [NUM_PORTS-1:0] xbar_fc_free;
   logic [NUM_PORTS-1:0] drain_request;
   logic [NUM_PORTS-1:0] drain_done;
   logic [NUM_PORTS-1:0][5:0] chunks_held;
@@ -206,6 +206,10 @@ module xbar_top
   logic mgmt_pins_open_port;
   logic cfg_pins_both;
   logic mgmt_pins_both;
+  logic axil_open;
+  logic mgmt_open;
+  logic cfg_handshake_open;
+  logic mgmt_handshake_open;
   logic axil_awready_q;
   logic axil_wready_q;
   logic axil_bvalid_q;
@@ -249,6 +253,7 @@ module xbar_top
   logic inject_valid;
   logic [1:0] inject_dest;
   logic [1:0] inject_class;
+  logic [8:0] inject_credits;
   logic inject_two_beats;
   logic [MGMT_INJECT_BEATS-1:0][BEAT_BITS-1:0] inject_data;
   logic inject_started;
@@ -275,10 +280,12 @@ module xbar_top
     .mgmt_pins_open(mgmt_pins_open),
     .mgmt_capture_enable(mgmt_capture_enable),
     .axil_rst_n(axil_rst_n),
+    .axil_open(axil_open),
     .mgmt_reset(mgmt_reset),
     .mgmt_drain_done(mgmt_drain_done),
     .mgmt_domain_rst_n(mgmt_domain_rst_n),
-    .mgmt_link_rst_n(mgmt_link_rst_n)
+    .mgmt_link_rst_n(mgmt_link_rst_n),
+    .mgmt_open(mgmt_open)
   );
 
   // Copy the pin flags to their clocks
@@ -295,8 +302,11 @@ module xbar_top
   // power-up value reaches them. The master's valids and readies are gated by the copies, so a
   // response that the pins hide is held and not counted as taken. A flag rises while its copy is
   // low and falls with the dividers parked, so the pins change only on edges of their clocks.
-  assign cfg_pins_both = cfg_pins_open_port & cfg_pins_open;
-  assign mgmt_pins_both = mgmt_pins_open_port & mgmt_pins_open;
+  // axil_open and mgmt_open close a domain from its reset and change only where its clock rises.
+  assign cfg_handshake_open = cfg_pins_open_port & axil_open;
+  assign mgmt_handshake_open = mgmt_pins_open_port & mgmt_open;
+  assign cfg_pins_both = cfg_handshake_open & cfg_pins_open;
+  assign mgmt_pins_both = mgmt_handshake_open & mgmt_pins_open;
   assign axil_awready = axil_awready_q & cfg_pins_both;
   assign axil_wready = axil_wready_q & cfg_pins_both;
   assign axil_bvalid = axil_bvalid_q & cfg_pins_both;
@@ -304,13 +314,13 @@ module xbar_top
   assign axil_rvalid = axil_rvalid_q & cfg_pins_both;
   assign mgmt_rx_ready = mgmt_rx_ready_q & mgmt_pins_both;
   assign mgmt_tx_valid = mgmt_tx_valid_q & mgmt_pins_both;
-  assign axil_awvalid_open = axil_awvalid & cfg_pins_open_port;
-  assign axil_wvalid_open = axil_wvalid & cfg_pins_open_port;
-  assign axil_bready_open = axil_bready & cfg_pins_open_port;
-  assign axil_arvalid_open = axil_arvalid & cfg_pins_open_port;
-  assign axil_rready_open = axil_rready & cfg_pins_open_port;
-  assign mgmt_rx_valid_open = mgmt_rx_valid & mgmt_pins_open_port;
-  assign mgmt_tx_ready_open = mgmt_tx_ready & mgmt_pins_open_port;
+  assign axil_awvalid_open = axil_awvalid & cfg_handshake_open;
+  assign axil_wvalid_open = axil_wvalid & cfg_handshake_open;
+  assign axil_bready_open = axil_bready & cfg_handshake_open;
+  assign axil_arvalid_open = axil_arvalid & cfg_handshake_open;
+  assign axil_rready_open = axil_rready & cfg_handshake_open;
+  assign mgmt_rx_valid_open = mgmt_rx_valid & mgmt_handshake_open;
+  assign mgmt_tx_ready_open = mgmt_tx_ready & mgmt_handshake_open;
 
   // AXI4-Lite and register file
   xbar_axil_slave u_axil_slave (
@@ -398,6 +408,7 @@ module xbar_top
     .inject_valid(inject_valid),
     .inject_dest(inject_dest),
     .inject_class(inject_class),
+    .inject_credits(inject_credits),
     .inject_two_beats(inject_two_beats),
     .inject_data(inject_data),
     .inject_started(inject_started),
@@ -442,7 +453,6 @@ module xbar_top
     .mgmt_slot_return(mgmt_slot_return),
     .inject_valid(inject_valid),
     .inject_dest(inject_dest),
-    .inject_class(inject_class),
     .inject_two_beats(inject_two_beats),
     .inject_data(inject_data),
     .inject_started(inject_started),
@@ -506,6 +516,8 @@ module xbar_top
     .xbar_eop(xbar_eop[0]),
     .xbar_err(xbar_err[0]),
     .slot_return(slot_return[0]),
+    .xbar_inject_class(inject_class),
+    .xbar_inject_credits(inject_credits),
     .xbar_fc_free(xbar_fc_free[0]),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -569,6 +581,8 @@ module xbar_top
     .xbar_eop(xbar_eop[1]),
     .xbar_err(xbar_err[1]),
     .slot_return(slot_return[1]),
+    .xbar_inject_class(inject_class),
+    .xbar_inject_credits(inject_credits),
     .xbar_fc_free(xbar_fc_free[1]),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -632,6 +646,8 @@ module xbar_top
     .xbar_eop(xbar_eop[2]),
     .xbar_err(xbar_err[2]),
     .slot_return(slot_return[2]),
+    .xbar_inject_class(inject_class),
+    .xbar_inject_credits(inject_credits),
     .xbar_fc_free(xbar_fc_free[2]),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -695,6 +711,8 @@ module xbar_top
     .xbar_eop(xbar_eop[3]),
     .xbar_err(xbar_err[3]),
     .slot_return(slot_return[3]),
+    .xbar_inject_class(inject_class),
+    .xbar_inject_credits(inject_credits),
     .xbar_fc_free(xbar_fc_free[3]),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

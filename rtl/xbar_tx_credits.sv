@@ -39,13 +39,15 @@ module xbar_tx_credits
   input logic close_now,
   input logic withdraw,
 
-  output logic [2:0] xbar_fc_free
+  // Credits of the TLP that management injects next
+  input logic [1:0] inject_class,
+  input logic [8:0] inject_credits,
+  output logic xbar_fc_free
 );
 
   localparam int CLASSES = 3;
   localparam int HB = HEADER_CREDIT_BITS;
   localparam int DB = DATA_CREDIT_BITS;
-  localparam logic [DB-1:0] MGMT_DATA_CREDITS = DB'(8);
 
   logic [CLASSES-1:0][HB-1:0] limit_header;
   logic [CLASSES-1:0][DB-1:0] limit_data;
@@ -199,13 +201,18 @@ module xbar_tx_credits
     end
   end
 
-  // Report room for a management TLP of two beats
+  // Report room for the injected TLP
+  // The top lets an injection start only once the staging FIFO holds no earlier injected TLP, so
+  // the free counts then include every non-posted request and completion sent before it.
   always_ff @(posedge core_clk) begin
-    for (int c = 0; c < CLASSES; c++) begin
-      if (logic_reset || port_reset) begin
-        xbar_fc_free[c] <= 1'b0;
-      end else begin
-        xbar_fc_free[c] <= free_header[c] != '0 && free_data[c] >= MGMT_DATA_CREDITS;
+    if (logic_reset || port_reset) begin
+      xbar_fc_free <= 1'b0;
+    end else begin
+      xbar_fc_free <= 1'b0;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (inject_class == 2'(c)) begin
+          xbar_fc_free <= free_header[c] != '0 && free_data[c] >= DB'(inject_credits);
+        end
       end
     end
   end

@@ -59,7 +59,7 @@ modes = ["func"]
 input_ns = [0.04, 0.30]
 
 [[timing.port]]
-name = ["free_*", "reg_*"]
+name = ["free_*", "reg_*", "xbar_inject_*"]
 modes = ["func"]
 input_ns = [0.04, 0.40]
 
@@ -92,7 +92,7 @@ output_ns = [0.0, 0.50]
 # These change no earlier in shift than in the functional mode, 40 ps after
 # the edge, and the top's shift timing holds them to the partition's view.
 [[timing.port]]
-name = ["xbar_data*", "xbar_valid", "xbar_sop", "xbar_eop", "xbar_err", "free_*", "reg_*", "drain_done", "rst_n"]
+name = ["xbar_data*", "xbar_valid", "xbar_sop", "xbar_eop", "xbar_err", "xbar_inject_*", "free_*", "reg_*", "drain_done", "rst_n"]
 modes = ["shift"]
 input_ns = [0.04, 5.0]
 

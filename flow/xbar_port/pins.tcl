@@ -38,7 +38,7 @@ set control_half 5.5
 set west_pins [port_names buf_valid buf_sop buf_eop buf_err buf_fc_* route_* free_* drain_request drain_done]
 lappend west_pins {*}[port_names reg_write reg_addr* reg_data* port_index* rst_n]
 set east_pins [port_names scan_en scan_mode scan_in* scan_out*]
-lappend east_pins {*}[port_names slot_return* xbar_fc_free* xbar_valid xbar_sop xbar_eop xbar_err]
+lappend east_pins {*}[port_names slot_return* xbar_fc_free xbar_inject_* xbar_valid xbar_sop xbar_eop xbar_err]
 place_pin_at south $middle M5 core_clk
 place_edge_pins south [expr {$middle - $control_half}] [expr {$middle - $gap}] $layers $west_pins
 place_edge_pins south [expr {$middle + $gap}] [expr {$middle + $control_half}] $layers $east_pins
