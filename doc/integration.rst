@@ -330,8 +330,9 @@ Reset
 =====
 
 Every reset input is asynchronous and active low, and enters a two-flop
-synchronizer. Hold ``core_rst_n`` low for at least 32 core cycles, every
-other reset for at least four, and assert them all together at power-up.
+synchronizer. Hold ``core_rst_n`` low for at least 32 core cycles,
+``mgmt_rst_n`` for at least eight, every other reset for at least four, and
+assert them all together at power-up.
 The forwarded clocks are undefined until 24 core cycles after ``core_rst_n``
 is first seen low. The Cobblestone-XBAR Interface, Resets as seen at the
 ports, gives what each reset does alone.

@@ -375,10 +375,18 @@ marks a transfer in the cycle in which it is high.
      - out
      - 2
      - beats dequeued from staging, a one-cycle pulse at each port_clk edge
+   * - ``xbar_inject_class``
+     - in
+     - 2
+     - credit class of the TLP that management injects next
+   * - ``xbar_inject_credits``
+     - in
+     - 9
+     - data credits of that TLP
    * - ``xbar_fc_free``
      - out
-     - 3
-     - per class, transmit credits free for a TLP of two beats
+     - 1
+     - transmit credits free for that TLP
    * - ``reg_write``
      - in
      - 1
@@ -417,11 +425,14 @@ seen ``drain_done`` low and then high, and then three cycles without
 ``xbar_valid``. The partition's ``rst_n`` must stay low for at least 18 core
 cycles, so that its divider has parked before it restarts.
 
-A class on ``buf_fc_class``, ``free_class`` and the bits of ``xbar_fc_free``
-is coded as 0 posted, 1 non-posted, 2 completion. ``xbar_fc_free`` is high for
-a class when the controller's limits leave at least 1 header and 8 data credits
-of that class after every TLP already started, and low during a core or port
-reset. Eight data credits cover a two-beat TLP with a 3-dword header.
+A class on ``buf_fc_class``, ``free_class`` and ``xbar_inject_class`` is coded
+as 0 posted, 1 non-posted, 2 completion. ``xbar_inject_credits`` is the
+injected TLP's payload in dwords divided by four and rounded up, where a
+length field of 0 means 1024 dwords, and 0 for a TLP without data. The top
+drives both from the injection register to every partition. ``xbar_fc_free``
+is registered, high when the controller's limits of that class leave at least
+1 header credit and ``xbar_inject_credits`` data credits after every TLP
+already sent, and low during a core or port reset.
 
 Words, beats and TLPs
 =====================
@@ -500,14 +511,15 @@ A management word is a quarter of a beat. Words 0 to 3 of a beat are its bits
 
 On ``mgmt_tx`` a TLP is sent as whole beats, four words each. ``mgmt_tx_sop``
 is set on the first word, and ``mgmt_tx_eop`` and ``mgmt_tx_err`` on the fourth
-word of the last beat. A TLP to management can have any length.
+word of the last beat, except that a TLP cut by a core reset is closed with one
+word wherever it stopped. A TLP to management can have any length.
 
 On ``mgmt_rx`` a TLP is one to eight words. Words 0 to 3 form its first beat
 and words 4 to 7 its second. ``mgmt_rx_dest`` names the port it goes to. The
 stream behaves as follows:
 
 * ``mgmt_rx_ready`` falls after the word with ``eop`` is taken, and rises again
-  once the block has sent that TLP.
+  once the block has sent, dropped or flushed that TLP.
 * A word without ``sop`` outside a TLP is ignored.
 * A word with ``sop`` inside a TLP starts a new TLP, and the unfinished one is
   dropped.
@@ -542,8 +554,10 @@ Handshakes
    * - AXI4-Lite
      - The slave follows AXI4-Lite, except that a core reset withdraws a
        waiting response, which is offered again as SLVERR after release. It
-       takes one write (address and data) and one read at a time and
-       performs them one after the other. It answers
+       holds one write (address and data) and one read at a time and
+       performs them one after the other, a held write first. Up to two
+       write responses wait for BREADY, in order, and while two wait no
+       further write is taken. It answers
        OKAY, and SLVERR only for an access cut by a core reset. Reads of
        unmapped addresses return zero, and writes to them or to read-only
        registers are ignored, all with OKAY. When you need a particular
@@ -671,7 +685,8 @@ zero and ignore writes. A write changes only the bytes whose ``axil_wstrb``
 bit is set, and a write with no strobe set is still answered and broadcast.
 STATUS and CHUNKS_HELD show the present state. A STATUS bit is set while that
 domain's internal reset is held, including the time a port or the management
-output takes to drain.
+output takes to drain. It is set within 3 core cycles after the reset input
+falls, and clears before ``p<N>_rx_ready`` or ``mgmt_rx_ready`` rises again.
 
 Routing rules
 -------------
@@ -727,20 +742,25 @@ accept either order.
        first, else the oldest beat, and the others wait.
    * - Management injection and crossbar traffic for one output
      - The injected TLP leaves after every TLP that was queued for that
-       output when it was loaded. Any TLP whose first chunk was taken at its
-       ingress port at least 8 core cycles before the injected TLP's last word
+       output when it was loaded. Any TLP whose word with its fourth beat, or
+       its last beat if it is shorter, was taken at its ingress port at least
+       8 core cycles before the injected TLP's last word
        was taken on ``mgmt_rx`` therefore leaves first. TLPs queued later may
        leave before or after it, and that order is free. It never splits a
-       TLP, and it waits for ``xbar_fc_free`` of its class. An injection for
-       a port in reset waits until the port leaves reset.
+       TLP. It waits until its port's transmit limits leave 1 header credit
+       and the data credits that its payload needs, counted after every TLP
+       that the port has sent, the previous injected TLP included. An
+       injection for a port in reset waits until the port leaves reset. One
+       that the output had already taken when the reset acted is flushed with
+       the staging FIFO.
    * - Routing-register write during traffic matched by that register
      - A TLP whose first word is taken after the write's ``axil_bvalid`` was
        seen is routed with the new value. One whose first word was taken
        before the write's address and data were taken is routed with the old
-       value. A TLP in between can be routed with either, or with a mix of
-       the two for the register being written. A window that is changed by
-       several writes can also match in a state between them, so disable it
-       first when traffic may reach it.
+       value. A TLP in between can be routed with either, or with any bitwise
+       mix of the old and new value of the register being written. A window
+       that is changed by several writes can also match in a state between
+       them, so disable it first when traffic may reach it.
    * - AXI4-Lite read and write of one register in one cycle
      - The write is performed first and the read returns the written value.
        The same holds whenever a read and a write are both waiting.
@@ -768,14 +788,16 @@ accept either order.
 Resets as seen at the ports
 ===========================
 
-``core_rst_n`` must be held low for at least 32 core_clk cycles, and every
-other reset input for at least four, so that its synchronizer sees it. At
-power-up every reset input must be asserted together with ``core_rst_n``. At
-power-up the forwarded clocks are undefined until 24 core cycles after
-``core_rst_n`` is first seen low. From power-up every ready output and
-``p<N>_tx_valid``, ``mgmt_tx_valid``, ``axil_bvalid`` and ``axil_rvalid`` are
-low at every edge of their clocks up to and including R+8, whatever state the
-registers start in. The receive limits on ``p<N>_rx_fc_*`` are undefined until
+``core_rst_n`` must be held low for at least 32 core_clk cycles,
+``mgmt_rst_n`` for at least eight (two mgmt_clk cycles) and every other reset
+input for at least four, so that its synchronizer sees it and its pins are
+closed before it ends. At power-up every reset input must be asserted together
+with ``core_rst_n``. At power-up the forwarded clocks are undefined until 24
+core cycles after ``core_rst_n`` is first seen low. From 8 core cycles after
+``core_rst_n`` is first seen low, every ready output and ``p<N>_tx_valid``,
+``mgmt_tx_valid``, ``axil_bvalid`` and ``axil_rvalid`` are low at every edge
+of their clocks up to and including R+8, whatever state the registers start
+in. The receive limits on ``p<N>_rx_fc_*`` are undefined until
 then and may be read from the first ``p<N>_port_clk`` edge after R+8. The
 partition reads ``p<N>_tx_fc_*`` at every edge from the first ``p<N>_port_clk``
 edge after R+8, so the controller must drive valid limits from that edge. The
@@ -797,13 +819,15 @@ its edges are given in the Cobblestone-XBAR Specification, Resets.
        so the controllers, the AXI4-Lite master and management see no
        further edge. The clocks first rise again on one edge R, at most 12
        core cycles after ``core_rst_n`` rises. Every ready output stays low
-       at every edge up to and including R+8, so the first transfer can be
-       taken at the next edge of its clock after R+8.
+       at every edge up to and including R+8 and rises at a later edge of its
+       clock, so the first transfer is taken at the second edge of its clock
+       after R+8 at the earliest.
      - Receive limits are the consumed counts plus the full pools. A word
        withdrawn from tx or ``mgmt_tx`` by the reset is not sent again. If
        the link had taken part of a TLP, counting only words taken, that TLP
        is closed with one word that has ``eop`` and ``err`` set (in half 0 on
-       tx) and ``sop`` clear, with undefined data, and its transmit credits
+       tx, and in whichever word the TLP stopped on ``mgmt_tx``) and ``sop``
+       clear, with undefined data, and its transmit credits
        are given back. The closing word is offered no later than the first
        port_clk edge at which ``rx_ready`` is high again. A withdrawn AXI4-Lite response is offered again as
        SLVERR with zero read data, and an access taken in part or whole
@@ -815,29 +839,43 @@ its edges are given in the Cobblestone-XBAR Specification, Resets.
        ready rises.
    * - ``p<N>_rst_n``
      - ``p<N>_port_clk`` keeps running. ``p<N>_rx_ready`` and
-       ``p<N>_tx_valid`` are low. TLPs to port N that are not yet queued for
-       it are not sent to it. A TLP that port N was sending in is closed with
-       ``err`` at its other destinations. STATUS[N] is set.
+       ``p<N>_tx_valid`` are low from at most 4 core cycles after the fall,
+       and no word is taken on rx or tx from then on. TLPs to port N that are
+       not yet queued for it are not sent to it. A TLP that port N was
+       sending in is closed with ``err`` at its other destinations, by one
+       more beat, with ``eop`` and ``err`` set and undefined data. STATUS[N]
+       is set.
      - Once output N is drained, the port leaves reset and STATUS[N] clears.
        Receive limits restart from zero consumed at the pool minus the
-       credits still held by port N's chunks. Transmit sent counts restart at
-       zero.
+       credits still held by port N's chunks. They hold these values from the
+       first ``p<N>_port_clk`` edge at which ``p<N>_rx_ready`` is high again,
+       and are undefined before. Transmit sent counts restart at zero.
      - The first word offered is taken at the first edge at which
-       ``p<N>_rx_ready`` is high, and its TLP is delivered normally. TLPs to
-       port N are sent on from the first TLP queued after the drain.
+       ``p<N>_rx_ready`` is high, and its TLP is delivered normally. A TLP to
+       port N whose first chunk is complete after ``p<N>_rx_ready`` has risen
+       again is sent to it, one complete more than 8 core cycles before that
+       is not, and in between the outcome is free.
    * - ``axil_aresetn``
      - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``
-       and ``axil_rvalid`` are low. The register values are kept.
+       and ``axil_rvalid`` are low from at most 4 core cycles after the fall
+       until the slave has left reset, and no handshake is taken from then
+       on. No response is offered after those 4 cycles to an access taken
+       before or during the reset. The register values are kept.
      - The slave leaves reset after cfg_clk has risen twice under it. A
        write taken before the reset is performed whole or not at all, without
        a response.
      - The first access is taken when its ready rises and is answered OKAY.
    * - ``mgmt_rst_n``
-     - ``mgmt_rx_ready`` and ``mgmt_tx_valid`` are low. TLPs to management
-       that are not yet queued for it are not sent to it, and those queued are
+     - ``mgmt_rx_ready`` and ``mgmt_tx_valid`` are low from at most 6 core
+       cycles after the fall, and no word is taken from then on. TLPs to
+       management that are not yet queued for it are not sent to it, and
+       those queued are
        drained. A partial injected TLP is dropped, and so is a whole one that
        has not started. STATUS[4] is set.
      - Once the management queues are drained, the domain leaves reset and
        STATUS[4] clears.
-     - The first word with ``sop`` is taken when ``mgmt_rx_ready`` rises. TLPs
-       to management are sent on from the first TLP queued after the drain.
+     - The first word with ``sop`` is taken when ``mgmt_rx_ready`` rises. A
+       TLP to management whose first chunk is complete after
+       ``mgmt_rx_ready`` has risen again is sent to it, one complete more
+       than 8 core cycles before that is not, and in between the outcome is
+       free.

@@ -316,7 +316,8 @@ management head shares its read.
 An output without a free slot takes no part in the choice, so a destination
 that has run out of transmit credits never stops the reads that other
 destinations of the same buffer need. It falls behind and is served by a later
-read.
+read. Its queued chunks stay held, though, so once they fill an ingress port's
+pools, that port's later TLPs to every output wait.
 
 The crossbar select for each output is registered with the read, so that it is
 valid when the SRAM data appears one cycle later. The arbiter decides in every
@@ -404,22 +405,32 @@ whole TLP of one or two beats. The stream takes the next TLP only after the
 register has been sent. The credit class of an injected TLP is found from its
 header. The injected TLP enters its destination output through that output's
 own crossbar input, and only at a TLP boundary of that output. It waits for
-two conditions:
+three conditions:
 
 * Every TLP that was in the output's queue, or being sent by it, when the
   injection register was loaded has left the output. A completion or read
   request sent back by management therefore never passes an earlier posted
   write to the same port. TLPs queued after the load can go before or after
   it.
-* The partition reports, on ``xbar_fc_free``, transmit credits for a TLP of
-  two beats of the injected TLP's class. A non-posted request or completion
-  therefore never waits at the head of a staging FIFO, so it never holds up a
-  posted write.
+* The output's staging FIFO has sent the previous injected TLP to that port,
+  so the partition's sent counts include it. The arbiter counts, from the
+  last beat of each injection, the staging beats up to it, and counts them
+  down by ``slot_return``.
+* The partition reports, on ``xbar_fc_free``, that the injected TLP's class
+  has 1 header credit and the data credits of its payload free, the payload
+  in dwords divided by four and rounded up (none for a TLP without data), as
+  the staging FIFO's own credit test counts them. The top sends the class and
+  the data credits on ``xbar_inject_class`` and ``xbar_inject_credits``. A
+  non-posted request or completion therefore never waits at the head of a
+  staging FIFO, so it never holds up a posted write. Only injected TLPs of
+  those classes reach a port output, one at a time.
 
-When both hold, the output takes the injected TLP at its next TLP boundary,
+When all three hold, the output takes the injected TLP at its next TLP boundary,
 ahead of any later queue entry, and sends both beats before it takes another
 TLP. An injection for a port in reset waits until the port has left reset,
-since its output is being drained and its credits are not reported. The
+since its output is being drained and its credits are not reported. One that
+the output had already taken when the reset acted is flushed with the staging
+FIFO. The
 injection register holds one TLP, so management cannot inject to any other
 port meanwhile. A
 management reset drops an injected TLP that has not started, and one that has
@@ -462,7 +473,8 @@ Design Review added in R15 to R17, R19 and R20 fails in its planned form and
 holds in its adopted form, and each failing trace is kept as a test case. The
 reset capture of R18 is not a protocol question and is not modelled. The
 models drop an injection whose port enters reset, while the block waits for the
-port (see Management stream), and they do not model management in the
+port and flushes one that the output had already taken (see Management
+stream), and they do not model management in the
 arbiter, so the management-first pick is covered by the testbench only. The
 models, their sizes and what they leave out are given in the Cobblestone-XBAR
 Protocol Models.
@@ -623,7 +635,8 @@ arrives in a cycle that ends on a quiet edge and three when it ends on a
 port_clk edge, because a port_clk register reads only core registers that
 change on quiet edges. A later chunk of a long write is freed about five
 cycles after its last beat was on ``buf_*``, so its credits are on ``rx_fc_*``
-9 to 10 cycles after that and usable two cycles later.
+9 to 10 cycles after that at depth 6 and 11 at depth 4, and usable two cycles
+later.
 
 A stream of S-beat writes keeps about (L + S)/S header credits in flight,
 where L is the loop from a word's edge to the first word that can use the
@@ -993,6 +1006,21 @@ core reset alone leaves their counters as they started.
 
 A port's internal reset also waits for the top to finish draining that port's
 output, and the management domain waits for its drain and for the core logic.
+
+The flag reaches the domain's registers through a copy that changes on quiet
+edges, so they take the reset five to ten core cycles after the input falls,
+and a reset of the shortest length can end before that. Each of these resets
+therefore also clears a second core_clk flag (``port_open`` in each
+partition, ``axil_open`` and ``mgmt_open`` at the top) at the first edge of
+the domain's clock after the synchronizer's output falls. That is 3 to 4 core
+cycles after the fall for a port or the AXI4-Lite reset and 3 to 6 for the
+management reset. The flag hides the domain's ready and valid pins, and gates
+the other side's valids and readies, until the domain has run out of its
+reset, so no transfer is taken and no response or word is offered in between.
+It changes only where the domain's clock rises (assertions
+``port_open_on_port_edges``, ``axil_open_on_cfg_edges`` and
+``mgmt_open_on_mgmt_edges``), so the pins still change only on edges of their
+clocks.
 
 What each reset does alone
 --------------------------

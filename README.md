@@ -117,6 +117,11 @@ exclusion). Exceptions since the freeze:
 |---|---|
 | Ready and valid pins gated by a core_clk flag until the logic release (plan review R28) | the four-state check from power-up and its directed case with the run-on history at 0 showed power-up values on those pins at R |
 | The pin-flag assertions armed after three cycles of logic reset (simulation only) | the top's gate simulation from a random start stopped on `controller_pins_on_port_edges` before any reset had reached the logic (release run, commit 1c2e801) |
+| An injection waits for the credits that its own TLP needs and for the previous injected TLP to leave staging; the partition takes the injected TLP's class and data credits (`xbar_inject_class`, `xbar_inject_credits`) and returns one `xbar_fc_free` bit | a memory read injected to a port whose link partner advertises 1 NPH and 2 NPD credits was never sent, and management stalled, since 8 free data credits were required |
+| Domain flags `port_open`, `axil_open` and `mgmt_open` close a domain's readies, valids and handshakes from the first edge of its clock after its reset is synchronized | a four-cycle `axil_aresetn` pulse left `axil_rvalid` high at the first `cfg_clk` edge after the release, and withdrew it two edges later |
+| The receive-pool assertions also wait for the port side's copies of the resets (simulation only) | a port reset of four or five cycles that cut a TLP fired `data_within_pool` while the port side still held the reset |
+| `err` taken only from the half that carries `eop` | a write with `err` on its first, non-final beat left its destination with `err` |
+| A held write is performed before a later read, with up to two write responses waiting | a read passed a write whose address and data were taken while an earlier write response waited for BREADY |
 
 ## Building and testing
 
