@@ -1014,10 +1014,13 @@ therefore also clears a second core_clk flag (``port_open`` in each
 partition, ``axil_open`` and ``mgmt_open`` at the top) at the first edge of
 the domain's clock after the synchronizer's output falls. That is 3 to 4 core
 cycles after the fall for a port or the AXI4-Lite reset and 3 to 6 for the
-management reset. The flag hides the domain's ready and valid pins, and gates
-the other side's valids and readies, until the domain has run out of its
-reset, so no transfer is taken and no response or word is offered in between.
-It changes only where the domain's clock rises (assertions
+management reset. The flag hides the domain's ready and valid pins until the
+domain has run out of its reset, so no response or word is offered in
+between. A copy taken on the next quiet edge gates the other side's valids
+and readies, as every core register read by a divided-clock register changes
+on quiet edges, so a transfer that the pins showed at the closing edge is
+still taken and none is taken after it. The flag changes only where the
+domain's clock rises (assertions
 ``port_open_on_port_edges``, ``axil_open_on_cfg_edges`` and
 ``mgmt_open_on_mgmt_edges``), so the pins still change only on edges of their
 clocks.

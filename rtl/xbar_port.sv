@@ -88,7 +88,7 @@ module xbar_port
   logic pins_open;
   logic pins_open_port;
   logic port_open;
-  logic handshake_open;
+  logic port_side_open;
   logic rx_ready_q;
   logic tx_valid_q;
   logic rx_valid_open;
@@ -149,6 +149,7 @@ module xbar_port
     .port_reset(port_reset),
     .pins_open(pins_open),
     .port_open(port_open),
+    .port_side_open(port_side_open),
     .port_side_logic_reset(port_side_logic_reset),
     .port_side_port_reset(port_side_port_reset),
     .port_side_rx_stop(port_side_rx_stop)
@@ -162,13 +163,12 @@ module xbar_port
   // core_clk flag is low there. The controller's valid and ready are gated by the copy, so a word
   // that the pins hide, such as the closing word that tx offers before R+8, is held and not
   // counted as taken. The flag rises while the copy is low and falls with the divider parked, so
-  // the pins change only on port_clk edges. port_open closes the handshake from a port reset and
-  // also changes only where port_clk rises.
-  assign handshake_open = pins_open_port & port_open;
-  assign rx_ready = rx_ready_q & handshake_open & pins_open;
-  assign tx_valid = tx_valid_q & handshake_open & pins_open;
-  assign rx_valid_open = rx_valid & handshake_open;
-  assign tx_ready_open = tx_ready & handshake_open;
+  // the pins change only on port_clk edges. port_open closes the pins from a port reset and also
+  // changes only where port_clk rises. Its quiet-edge copy gates the controller's valid and ready.
+  assign rx_ready = rx_ready_q & pins_open_port & pins_open & port_open;
+  assign tx_valid = tx_valid_q & pins_open_port & pins_open & port_open;
+  assign rx_valid_open = rx_valid & pins_open_port & port_side_open;
+  assign tx_ready_open = tx_ready & pins_open_port & port_side_open;
 
   // Port clock, bypassed in scan shift
   xbar_clock_divider #(

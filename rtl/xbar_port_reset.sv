@@ -13,6 +13,7 @@ module xbar_port_reset (
   output logic port_reset,
   output logic pins_open,
   output logic port_open,
+  output logic port_side_open,
 
   // Copies for port_clk registers, changed only on edges where port_clk does not rise
   output logic port_side_logic_reset,
@@ -133,11 +134,14 @@ module xbar_port_reset (
   // Publish to the port side on quiet edges only
   // The port side takes the logic reset only once rst_n is high again. Under it the transmitter
   // closes an open TLP, and that word must not reach the link while the core reset holds.
+  // port_side_open gates the controller's valid and ready one quiet edge after port_open moves the
+  // pins, so the port_clk registers take a transfer that the pins showed at that port_clk edge.
   always_ff @(posedge core_clk) begin
     if (!port_edge) begin
       port_side_logic_reset <= logic_reset && rst_n;
       port_side_port_reset <= port_reset;
       port_side_rx_stop <= rx_stop;
+      port_side_open <= port_open;
     end
   end
 

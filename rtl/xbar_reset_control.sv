@@ -26,13 +26,15 @@ module xbar_reset_control (
   // AXI4-Lite domain
   output logic axil_rst_n,
   output logic axil_open,
+  output logic axil_side_open,
 
   // Management domain
   output logic mgmt_reset,
   input logic mgmt_drain_done,
   output logic mgmt_domain_rst_n,
   output logic mgmt_link_rst_n,
-  output logic mgmt_open
+  output logic mgmt_open,
+  output logic mgmt_side_open
 );
 
   localparam int LOGIC_RELEASE_DELAY = 8;
@@ -272,6 +274,21 @@ module xbar_reset_control (
   always_ff @(posedge core_clk) begin
     if (mgmt_rises_next) begin
       mgmt_open <= mgmt_sync_n & ~mgmt_reset;
+    end
+  end
+
+  // Gate the master's valids and readies one quiet edge later
+  // A divided-clock register must see a transfer that the pins showed at its edge, and takes only
+  // core registers that change on quiet edges.
+  always_ff @(posedge core_clk) begin
+    if (cfg_update_enable) begin
+      axil_side_open <= axil_open;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (mgmt_update_enable) begin
+      mgmt_side_open <= mgmt_open;
     end
   end
 

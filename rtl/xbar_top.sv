@@ -208,6 +208,8 @@ module xbar_top
   logic mgmt_pins_both;
   logic axil_open;
   logic mgmt_open;
+  logic axil_side_open;
+  logic mgmt_side_open;
   logic cfg_handshake_open;
   logic mgmt_handshake_open;
   logic axil_awready_q;
@@ -281,11 +283,13 @@ module xbar_top
     .mgmt_capture_enable(mgmt_capture_enable),
     .axil_rst_n(axil_rst_n),
     .axil_open(axil_open),
+    .axil_side_open(axil_side_open),
     .mgmt_reset(mgmt_reset),
     .mgmt_drain_done(mgmt_drain_done),
     .mgmt_domain_rst_n(mgmt_domain_rst_n),
     .mgmt_link_rst_n(mgmt_link_rst_n),
-    .mgmt_open(mgmt_open)
+    .mgmt_open(mgmt_open),
+    .mgmt_side_open(mgmt_side_open)
   );
 
   // Copy the pin flags to their clocks
@@ -302,11 +306,12 @@ module xbar_top
   // power-up value reaches them. The master's valids and readies are gated by the copies, so a
   // response that the pins hide is held and not counted as taken. A flag rises while its copy is
   // low and falls with the dividers parked, so the pins change only on edges of their clocks.
-  // axil_open and mgmt_open close a domain from its reset and change only where its clock rises.
-  assign cfg_handshake_open = cfg_pins_open_port & axil_open;
-  assign mgmt_handshake_open = mgmt_pins_open_port & mgmt_open;
-  assign cfg_pins_both = cfg_handshake_open & cfg_pins_open;
-  assign mgmt_pins_both = mgmt_handshake_open & mgmt_pins_open;
+  // axil_open and mgmt_open close a domain's pins from its reset and change only where its clock
+  // rises. Their quiet-edge copies gate the master's valids and readies.
+  assign cfg_handshake_open = cfg_pins_open_port & axil_side_open;
+  assign mgmt_handshake_open = mgmt_pins_open_port & mgmt_side_open;
+  assign cfg_pins_both = cfg_pins_open_port & cfg_pins_open & axil_open;
+  assign mgmt_pins_both = mgmt_pins_open_port & mgmt_pins_open & mgmt_open;
   assign axil_awready = axil_awready_q & cfg_pins_both;
   assign axil_wready = axil_wready_q & cfg_pins_both;
   assign axil_bvalid = axil_bvalid_q & cfg_pins_both;
