@@ -11,7 +11,9 @@ mode changes, and budgets). Findings R15 to R20 come from a second reading of
 the same plan. Findings R21 and R22 were found later in testbench runs of the
 RTL, and their fixes change the plan's credit pools and core reset. Findings
 R23 to R27 were found in the layout and sign-off runs of both levels, and R28
-in the four-state check after RTL freeze. Every fix
+in the four-state check after RTL freeze. Findings R29 to R33 were found at
+the top's ports on the release 1.0 RTL, and R29 and R30 change the
+partition's inner edge and the reset plan. Every fix
 below is part of the Cobblestone-XBAR Specification.
 
 Runs named ``+test=...`` are runs of the top-level testbench. Every run checks
@@ -356,6 +358,63 @@ Findings
      - the four-state check from power-up through release, which fails on
        the RTL before the fix, and its directed case with the run-on history
        at 0 and the registers behind the pins at 1
+   * - R29
+     - Port 0's link partner advertises 1 NPH and 2 NPD credits, its whole
+       pool, and management injects a one-dword memory read to port 0. The
+       partition reports a class free only with 1 header and 8 data
+       credits, so the read is never sent, and management can inject
+       nothing more until a reset.
+     - serious
+     - The top sends the injected TLP's class and data credits to the
+       partitions, whose ``xbar_fc_free`` then means that those credits are
+       free, as the staging FIFO's own test counts them. The arbiter also
+       waits until the staging FIFO has sent the previous injected TLP, so
+       the partition's count includes it and a non-posted request or
+       completion still never waits at the head of staging.
+     - ``+test=management``: the report's read, and writes that need k < 8
+       data credits sent with k free and held with k - 1
+   * - R30
+     - ``axil_aresetn`` low for four core cycles, 2.5 ns after a read's
+       address is taken. The slave takes the reset through the quiet-edge
+       copy 5 to 6 core cycles after the fall, after the pulse has ended,
+       and meanwhile offers the read's response, at the first ``cfg_clk``
+       edge after the release, and withdraws it. The port and management
+       resets reach their domains as late.
+     - serious
+     - A second core_clk flag per domain (``port_open``, ``axil_open``,
+       ``mgmt_open``) falls at the first edge of the domain's clock after
+       the synchronizer output falls and hides the pins until the domain
+       has run out of reset; its quiet-edge copy gates the other side's
+       valids and readies. The management reset's minimum pulse is two
+       mgmt_clk cycles.
+     - ``+test=reset_axil`` (32 cut accesses), ``+test=reset_port`` (pulses
+       of 4 to 7 cycles, and a cut at eight phases of port_clk) and
+       ``+test=reset_mgmt`` (pulses of 8 to 11 cycles)
+   * - R31
+     - A port reset of four or five core cycles that cuts a 4,096-byte
+       write after its second word. The assertion ``data_within_pool`` reads
+       the receive limit one cycle after the core-side flag has cleared,
+       while the port side has not yet restarted it.
+     - minor
+     - The pool assertions also wait for the port side's copies of the
+       resets.
+     - ``+test=reset_port``, resets of 4 to 7 cycles with full pools after
+   * - R32
+     - A two-beat write in one word with ``rx_err`` set on its first half,
+       which does not end it. The gearbox takes err from every beat, so the
+       write leaves its destination with err.
+     - serious
+     - err is taken only from the half that carries eop.
+     - ``+test=mixed_output``, writes of 2 to 7 beats with err on the first
+   * - R33
+     - Write A's response waits for BREADY; write B's address and data are
+       taken, then a read of B's register. The read passes the held write B
+       and returns the old value.
+     - serious
+     - A held write is issued first whatever responses wait; up to two
+       write responses wait in order, and no further write is taken while
+       two wait.
+     - ``+test=registers``, the report's case
 
 Found sound
 ===========
