@@ -211,11 +211,8 @@ ci-flow:
 
 # Global route of the placed layout ahead of the clock tree, with its
 # congestion report and map. A level takes part with a global_route.tcl and
-# a congestion_map.py of its own, and then also runs again from synthesis
-# whenever one of its other flow scripts changes.
+# a congestion_map.py of its own.
 define FLOW_TRIAL_ROUTE
-$$($(1)_WORK)/synth/netlist.v: $$(filter-out %/global_route.tcl %/congestion_map.py,$$(wildcard $(FLOW_ROOT)/flow/$(1)/*))
-
 .PHONY: $(1)-groute
 $(1)-groute: $(1)-place
 	$$($(1)_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/$(1)/global_route.tcl RUN_LOG_NAME_STEM=5_0_groute run
@@ -230,3 +227,8 @@ $(foreach level,$(FLOW_LEVELS),$(if $(wildcard $(FLOW_ROOT)/flow/$(level)/global
 # A level synthesizes again when a view of a level below it changes, since
 # its netlist and every later stage rest on that view.
 $(foreach level,$(FLOW_LEVELS),$(eval $$($(level)_WORK)/synth/netlist.v: $$(filter $(FLOW_BUILD)/%,$$($(level)_ADDITIONAL_LEFS) $$($(level)_LIB_FILES))))
+
+# A level also runs again from synthesis when one of its flow scripts or
+# hooks changes, since the flow remakes a stage only for a newer input of
+# its own. The trial global route's scripts are left out.
+$(foreach level,$(FLOW_LEVELS),$(eval $$($(level)_WORK)/synth/netlist.v: $$(filter-out %/global_route.tcl %/congestion_map.py,$$(wildcard $(FLOW_ROOT)/flow/$(level)/* $(FLOW_ROOT)/flow/common/*))))

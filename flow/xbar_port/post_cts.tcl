@@ -247,6 +247,17 @@ set buffer_input [$port_buffer findITerm A]
 $buffer_input disconnect
 $buffer_input connect $branch_net
 
+# Size up the branch's driver, which the tree sized before the port buffer
+# hung on it. A BUFx3 left there gave 113 ps of slew at SS, and its leaves
+# came 40 ps after the rest of the divided tree.
+foreach iterm [$branch_net getITerms] {
+  set driver [$iterm getInst]
+  if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+    puts "clock: [$driver getName] sized from [[$driver getMaster] getName] to $::env(CLOCK_BUFFER_CELL)"
+    replace_cell [$driver getName] $::env(CLOCK_BUFFER_CELL)
+  }
+}
+
 # Size the port buffer up, because repair leaves cells on clock paths alone
 replace_cell [$port_buffer getName] $::env(CLOCK_FORWARDED_CELL)
 set buffer_pin [get_pins [$port_buffer getName]/A]
