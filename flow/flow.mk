@@ -38,6 +38,7 @@ $$($(1)_WORK)/flow_vars.mk: $$($(1)_CONFIG) $(FLOW_ROOT)/rtl $(FLOW_ROOT)/flow/f
 	  print-CLOCK_INSERTION_LIMITS print-CLOCK_SKEW_LIMIT print-CLOCK_CROSSING_LIMIT print-CLOCK_CROSSINGS print-CLOCK_GROUPS \
 	  print-EQUIVALENCE_RESET print-EQUIVALENCE_RESET_CYCLES \
 	  | sed -n 's/^\([A-Z_0-9]*\): \(.*\)$$$$/$(1)_\1 := \2/p' > $$@.tmp
+	test -s $$@.tmp || { echo "flow: no settings read from $$($(1)_CONFIG)"; rm -f $$@.tmp; false; }
 	cmp -s $$@.tmp $$@ && rm $$@.tmp || mv $$@.tmp $$@
 
 -include $$($(1)_WORK)/flow_vars.mk
@@ -177,8 +178,9 @@ FLOW_VIEW_SDC = $(FLOW_VIEW_DIR)/$(FLOW_VIEW_LEVEL).sdc
 FLOW_VIEW_LEFS = $($(FLOW_VIEW_LEVEL)_TECH_LEF) $($(FLOW_VIEW_LEVEL)_SC_LEF) $($(FLOW_VIEW_LEVEL)_ADDITIONAL_LEFS)
 # Views of a routed layout are timed with its clock tree and extracted wires
 FLOW_VIEW_SCRIPT = $(if $(FLOW_VIEW_SPEF),write_routed_views.tcl,write_views.tcl)
+FLOW_VIEW_PNR ?= $(PNR_EXE)
 FLOW_VIEW_RUN = ODB=$(FLOW_VIEW_ODB) SDC=$(FLOW_VIEW_SDC) LEFS='$(FLOW_VIEW_LEFS)' SPEF=$(FLOW_VIEW_SPEF) \
-  PLATFORM_DIR=$($(FLOW_VIEW_LEVEL)_PLATFORM_DIR) $(PNR_EXE) -exit $(FLOW_ROOT)/flow/common/$(FLOW_VIEW_SCRIPT)
+  PLATFORM_DIR=$($(FLOW_VIEW_LEVEL)_PLATFORM_DIR) $(FLOW_VIEW_PNR) -exit $(FLOW_ROOT)/flow/common/$(FLOW_VIEW_SCRIPT)
 
 # The views leave out the driving cells, which write_timing_model would count
 # into every arc of the clock port.

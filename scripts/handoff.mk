@@ -92,7 +92,7 @@ $$($(1)_HANDOFF_VIEWS): $$($(1)_HANDOFF_ODB) $$($(1)_HANDOFF_SPEF) $$($(1)_SDC_F
 	mkdir -p $$(@D) $$($(1)_HANDOFF_WORK) && $$(call handoff_step,$$($(1)_HANDOFF_WORK)/view_$$(@F).log, \
 	  $$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLOW_VIEW_DIR=$$($(1)_HANDOFF_WORK) \
 	  FLOW_VIEW_ODB=$$($(1)_HANDOFF_ODB) FLOW_VIEW_SPEF=$$($(1)_HANDOFF_SPEF) FLOW_VIEW_LEVEL=$(1) \
-	  PNR_EXE='$(PNR_EXE) -threads $(HANDOFF_THREADS)' \
+	  FLOW_VIEW_PNR='$(PNR_EXE) -threads $(HANDOFF_THREADS)' \
 	  flow-view-$$(if $$(filter %.lef,$$@),lef,$$(patsubst $(1)_%.lib,%,$$(@F))))
 	cp $$($(1)_HANDOFF_WORK)/$$(@F) $$@
 
