@@ -16,9 +16,9 @@ item, and the project's own n-well check finds a tap on each of the 884
 n-wells. The README's table of targets and the pending list under
 ``signoff/`` give each open item with its figure and cause.
 
-Unless a figure names another run, it comes from the release 1.0 run,
-clean checkout of commit 559ce09 (``make signoff``), and from
-``make handoff`` on that run's layouts.
+Unless a figure names another run, it comes from the release 1.1 run,
+clean checkout of commit 1998444 (``make signoff``), and from
+``make handoff`` on layouts that are byte for byte that run's.
 
 Views
 =====
@@ -131,7 +131,7 @@ instantiates ``xbar_port``, and for timing the hierarchy flat. In the table,
    * - ``xbar_port_clock_slow.txt``, ``_typical.txt``, ``_fast.txt``
      - The partition's clock report of its final layout
        (``make xbar_port-clock-report``). It passes at every corner, with
-       core_clk up to 325.8 ps against 350 ps at SS.
+       core_clk up to 307.2 ps against 350 ps at SS.
      - SS, TT, FF
      - functional
    * - ``xbar_top_clock_flat_slow.txt``, ``_typical.txt``, ``_fast.txt``
@@ -170,14 +170,14 @@ that gives its reason in the source, and no file is sourced.
      - Reference register of the core_clk budgets
      - Mean core_clk arrival (SS)
    * - ``xbar_port_func.sdc``
-     - ``u_staging.g_entry[3].stored_data[183]``
-     - 316.7 ps
+     - ``u_staging.g_entry[0].stored_data[217]``
+     - 299.8 ps
    * - ``xbar_port_shift.sdc``
-     - ``u_route.u_registers.window_limit[205]``
-     - 311.9 ps
+     - ``u_route.u_registers.data[19]``
+     - 299.5 ps
    * - ``xbar_top_func.sdc``, ``xbar_top_shift.sdc``
-     - ``u_core.g_ingress[3].u_allocator.err_table[30]``
-     - 496.4 ps
+     - ``u_mgmt_stream.inject_data[131]``
+     - 469.1 ps
 
 The target reads each handoff SDC back in a fresh OpenSTA session on the
 final netlist and SPEF at SS, and fails on a warning or on a worst slack
@@ -191,24 +191,21 @@ level alone in OpenSTA, not from the sign-off command.
      - Worst setup slack
      - Worst hold slack
    * - ``xbar_port_func.sdc``
-     - +37.28 ps
-     - +10.49 ps
+     - +22.88 ps
+     - +10.05 ps
    * - ``xbar_port_shift.sdc``
-     - +879.78 ps
-     - +9.82 ps
+     - +916.04 ps
+     - +12.77 ps
    * - ``xbar_top_func.sdc``
-     - +20.51 ps
-     - +23.51 ps
+     - +14.15 ps
+     - +28.45 ps
    * - ``xbar_top_shift.sdc``
-     - +4,127.23 ps
-     - +30.71 ps
+     - +4,205.50 ps
+     - +28.45 ps
 
 Both OpenSTA and the sign-off command start the 2,000 ps bound on
 ``axil_aresetn`` at the arrival of ``cfg_clk_port`` at its pin, although the
-bound is set with ``-ignore_clock_latency``. The path runs through the
-routed ECO's six plain buffers. OpenSTA puts the arrival at 699.1 ps and
-reads +81.43 ps with either SDC, and the sign-off command puts it at
-696.4 ps and reads +85.7 ps.
+bound is set with ``-ignore_clock_latency``.
 
 What the timing models cannot express
 -------------------------------------
@@ -217,8 +214,8 @@ A Liberty model knows one clock input, ``core_clk``. Every arc of the top's
 model, those of the controller, AXI4-Lite and management pins included,
 relates to it and includes the insertion delay inside the block. The forwarded
 clocks ``p<N>_port_clk``, ``cfg_clk`` and ``mgmt_clk`` are outputs with an
-arc from ``core_clk`` that carries their rising latency at the pin, 601 to
-640 ps at SS, 441 to 458 ps at TT and 349 to 357 ps at FF, as the view
+arc from ``core_clk`` that carries their rising latency at the pin, 574 to
+615 ps at SS, 424 to 437 ps at TT and 336 to 340 ps at FF, as the view
 writer reports them. The model does not say that they are divided by 2, 2
 and 4, nor on which core edge they rise.
 
@@ -290,8 +287,8 @@ its interface's forwarded clock, so the chip's clock tree has to balance
 only ``core_clk``.
 
 Inside the block, core_clk reaches its registers, those of the four
-partitions included, between 474.0 and 527.4 ps after the pin at SS (mean
-494.4 ps), between 349.5 and 400.1 ps at TT and between 274.1 and 331.1 ps
+partitions included, between 450.0 and 497.2 ps after the pin at SS (mean
+461.7 ps), between 326.1 and 377.7 ps at TT and between 254.5 and 311.1 ps
 at FF (own flat clock report). The timing models' arcs include this
 latency. Balance the block's ``core_clk`` pin against the chip's other
 core_clk sinks with the latency that the model gives, not with the pin.
@@ -355,18 +352,18 @@ wide, across its core), and on the M6 grid over each SRAM.
      - Run
    * - Power, typical corner, workload activity
      - 352.1 mW
-     - top's sign-off run, release 1.0 run
+     - top's sign-off run, release 1.0 run (not written in the release 1.1 run)
    * - Static drop, top
      - 0.98% VDD, 1.00% VSS, against 2.0%
-     - top's sign-off run, release 1.0 run
+     - top's sign-off run, release 1.0 run (the release 1.1 run's IR check passed, figures not written)
    * - Static drop, partition
-     - 0.42% VDD, 0.37% VSS, against 1.0%
-     - partition's sign-off run, release 1.0 run
+     - 0.44% VDD, 0.39% VSS, against 1.0%
+     - partition's sign-off run
 
-The drops of the two levels add, so the block takes 1.40% of the 3% on VDD
-and 1.37% on VSS. The top's drop analysis counts each SRAM at 6.7 to 6.8 mW
+The drops of the two levels add, so the block took 1.42% of the 3% on VDD
+and 1.39% on VSS with the release 1.0 top's figures. The top's drop analysis counts each SRAM at 6.7 to 6.8 mW
 (its Liberty view at workload activity and the 1.2 mW that
-``signoff/xbar_top.limits.toml`` adds) and each partition at the 14.40 mW of
+``signoff/xbar_top.limits.toml`` adds) and each partition at the 14.39 mW of
 its own run. The power figure rests on the SRAM's typical-only model, so it
 is an estimate.
 
@@ -386,10 +383,14 @@ odd number of flops.
      - Where
      - Flops
      - Data at scan_out
-   * - 0 to 7
+   * - 0 to 3
      - top
-     - 1,151
+     - 1,155
      - inverted
+   * - 4 to 7
+     - top
+     - 1,154
+     - true
    * - 8+8N to 13+8N
      - partition N
      - 887
@@ -400,7 +401,7 @@ odd number of flops.
      - true
 
 The chain lengths and polarities were traced in the final layout of the
-release 1.0 run (37,584 flops in 40 chains, the scan description of
+release 1.1 run (37,612 flops in 40 chains, the scan description of
 ``make handoff``), and the scan-shift simulation of the same
 netlists passes on every chain. Counts include the top's retiming flop at
 each scan output, so the partition's own description gives one flop less

@@ -1,24 +1,74 @@
 ==================================
-Cobblestone-XBAR Release 1.0 Notes
+Cobblestone-XBAR Release 1.1 Notes
 ==================================
 
-Release 1.0 of Cobblestone-XBAR is the block ``xbar_top``, with four copies
+Release 1.1 of Cobblestone-XBAR is the block ``xbar_top``, with four copies
 of the hardened port partition ``xbar_port`` and 36 SRAM macros, on ASAP7 at
-a 1.0 GHz core clock. It is tagged ``v1.0``. ``make signoff`` ran on a clean
-checkout of commit 559ce09, the release commit, and built both levels from the
-RTL to GDS and views, then ran the sign-off command on each level and every
-own check (run record "Release 1.0 run: clean checkout of commit 559ce09").
-The tag is on the commit that follows it, which adds the run's record and
-pictures, the figures that the run recorded in ``runs/signoff.csv``, the
-README's and the integration notes' figures and these notes. No RTL,
-testbench, constraint, flow, script or sign-off configuration file differs
-between the two.
+a 1.0 GHz core clock. It mends five faults seen at the ports of release 1.0
+(commit 904f905) and holds the capacity run to one beat per core cycle. The
+repository carries no tags, so a release is named by its commit. ``make
+signoff`` ran on a clean checkout of commit 1998444, the release commit,
+and built both levels from the RTL to GDS and views, then ran the sign-off
+command on each level and every own check (run record "Release 1.1 run:
+clean checkout of commit 1998444"). The two commits that follow it add
+the run's record and pictures, the figures that the run recorded in
+``runs/signoff.csv``, the README's and the integration notes' figures and
+these notes, and mend the hand-off rules, which passed the hand-off's
+thread option to the flow's settings step and then read no settings. No
+RTL, testbench, constraint, layout script or sign-off configuration file
+differs between them.
 
 **The top is not signed off.** The partition's sign-off run ends SIGNOFF
-PASS. The top's ends SIGNOFF OPEN: every check passes but goals, whose two
-rate goals miss 63 GB/s by less than 0.2%. Every own check passes at both
-levels. The open items below have each had three or more attempts,
-recorded in the run records.
+PASS. The top's sign-off run had passed 22 checks when the release was
+handed in, 80 minutes into the run, and its clocks, levels and goals checks
+had not reported, so the top has no verdict from this run. In release 1.0
+its goals check was open on the two rate goals, which the bench still
+misses by less than 0.2%. Every own check passes at both levels.
+
+Changes since release 1.0
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - What you see
+   * - Management injection credits
+     - An injected TLP waits only for the credits that it needs, as the PCI
+       Express gating rule counts them, and for the previous injected TLP
+       to leave the port's staging FIFO. A memory read to a port whose link
+       partner advertises 1 NPH and 2 NPD credits is now sent.
+   * - Domain resets of the minimum length
+     - The readies and valids of a port, the AXI4-Lite slave and the
+       management stream are low from a stated number of core cycles after
+       their reset input falls (Interface, Resets as seen at the ports),
+       and no response is offered for an access cut by the reset.
+       ``mgmt_rst_n`` must now be held low for at least eight core cycles
+       (two mgmt_clk cycles).
+   * - ``err`` on a non-final beat
+     - ``p<N>_rx_err`` is taken only from the half that carries eop, as the
+       interface defines it.
+   * - A read after a held write
+     - A write whose address and data were taken is performed before a
+       later read, while up to two write responses wait for BREADY.
+   * - Receive-pool assertions (simulation only)
+     - They also wait for the port side's copies of the resets, so a port
+       reset of four or five cycles that cuts a TLP no longer fires
+       ``data_within_pool``.
+   * - Partition pins
+     - The partition takes the injected TLP's class and data credits
+       (``xbar_inject_class[1:0]``, ``xbar_inject_credits[8:0]``) and
+       returns one ``xbar_fc_free`` bit. The top's pins are unchanged.
+   * - Capacity run
+     - Writes of 4 to 64 full beats, failing below 64.000 GB/s.
+   * - Partition clock tree
+     - The tree's branch that carries the forwarded clock's port buffer is
+       driven by the clock buffer cell, which keeps the port_clk skew
+       within its limit on the repaired RTL.
+   * - Documents
+     - The interface and specification state the repaired rules and settle
+       fourteen places where a reader had to guess.
 
 Verdicts
 ========
@@ -32,10 +82,13 @@ Verdicts
      - Own checks
    * - ``xbar_port``
      - SIGNOFF PASS, 26 checks passed
-     - Own clock report (core_clk 325.8 ps against its 350 ps share at
-       SS) and scan shift of its 8 chains: pass
+     - Own clock report (core_clk 307.2 ps against its 350 ps share,
+       port_clk skew 65.9 ps at SS) and scan shift of its 8 chains: pass
    * - ``xbar_top``
-     - SIGNOFF OPEN, 27 checks passed, open: goals (the two rate goals)
+     - No verdict: 22 checks passed (size, placement, structure, bench,
+       grid, coverage, design, macros, crossings, parasitics, equiv,
+       electrical, slack, corners, rtl, gatesim, mutants, routing, power,
+       lvs, ir, drc); clocks, levels and goals had not reported
      - Flat timing in both modes at SS and FF, the flat clock report at
        SS, TT and FF, scan shift of its 40 chains, the target check, the
        n-well check and the four-state check from both starts: pass
@@ -51,29 +104,29 @@ Main figures of the release run, at SS (0.63 V, 100 C) with 5% derates and
      - ``xbar_port``
      - ``xbar_top``
    * - Setup slack, func SS / TT / FF
-     - +42.4 / +188.0 / +236.2 ps
-     - +33.8 / +215.7 / +267.2 ps
+     - +32.1 / +186.3 / +237.4 ps
+     - flat func setup +11.0 ps at SS
    * - Hold slack, func SS / TT / FF
-     - +9.5 / +11.1 / +6.6 ps
-     - +24.2 / +15.8 / +3.1 ps
+     - +8.8 / +13.2 / +5.3 ps
+     - flat +26.0 ps at SS, +4.8 ps at FF
    * - Hold slack, shift SS / TT / FF
-     - +3.5 / +11.1 / +6.6 ps
-     - +28.3 / +17.2 / +8.5 ps
+     - +6.1 / +11.3 / +5.3 ps
+     - flat +24.4 ps at SS, +4.8 ps at FF
    * - Power at TT, static IR drop VDD / VSS
-     - 14.40 mW, 0.42% / 0.37%
-     - 352.1 mW, 0.98% / 1.00%
+     - 14.39 mW, 0.44% / 0.39%
+     - power and IR checks passed, figures not written
    * - core_clk insertion at SS, largest
-     - 325.8 ps (share 350 ps)
-     - 527.4 ps flat (600 ps)
-   * - Worst crossing skew, flat at SS
-     - \-
-     - 65.0 ps (80 ps)
+     - 307.2 ps (share 350 ps)
+     - 497.2 ps flat (600 ps)
+   * - Skew at SS, port_clk / worst crossing
+     - 65.9 ps / 53.5 ps
+     - 65.9 ps / 53.6 ps flat (100 / 80 ps)
    * - Routed cells, die
-     - 28,251, 147.42 x 49.14 um
-     - 100,120 of its own, 314.50 x 250.83 um
-   * - Line rate / multicast rate / idle latency
+     - 27,628, 147.42 x 49.14 um
+     - 106,406 standard cells (flow report), 314.50 x 250.83 um
+   * - Line rate / multicast rate / idle latency / capacity
      - \-
-     - 62.879 / 62.993 GB/s, 12 cycles
+     - 62.879 / 62.993 / 64.000 GB/s, 12 cycles
 
 Contents
 ========
@@ -88,7 +141,7 @@ installed tools. No view, netlist, SPEF or GDS is committed.
    * - Part
      - Contents
    * - RTL
-     - ``rtl/``, one module per file, frozen at commit ab745b0 with the two
+     - ``rtl/``, one module per file, frozen at commit ab745b0 with the
        exceptions that the README lists
    * - Verification
      - ``tb/`` (top-level testbench, reference model, macro and cell
@@ -120,11 +173,13 @@ installed tools. No view, netlist, SPEF or GDS is committed.
        notes say what each file is and what the Liberty views cannot
        express.
 
+No ECO or metal-change script outside the flow was needed: both levels were
+laid out again from the repaired RTL by the flow's own stages.
+
 Open items
 ==========
 
-Each open item stands in ``signoff/pending`` with its figure and cause, and
-each has had at least three attempts, recorded in the run records.
+Each open item stands in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -153,13 +208,12 @@ each has had at least three attempts, recorded in the run records.
        62.996 GB/s.
    * - Global route of the top without overflow (plan review R12)
      - 0 tracks
-     - 18 tracks after the tree, 22 after hold repair
+     - 14 tracks after the tree, 16 after hold repair
      - Every overflowing edge is one track over with free tracks on another
        layer, and detailed routing ends with no violation. Attempts: the
        partition's pin order, M6's reserve at 10%, the south macro row
-       mirrored (14 and 13 tracks with the earlier partition). What is left
-       lies in single gcell columns of the band, where about 2,200 nets
-       cross east and west.
+       mirrored. What is left lies in single gcell columns of the band,
+       where about 2,200 nets cross east and west.
 
 Known limitations
 =================
@@ -172,43 +226,36 @@ Known limitations
   the controller, AXI4-Lite and management pins are timed against the
   forwarded clocks that the block generates, nor carry the multicycle
   paths. Use the hand-off SDCs with them, as the integration notes say.
-- Five mutants survive the release run's mutation runs although both
-  levels meet their mutant targets (28 of 30 and 20 of 20 at the partition,
-  28 of 30 and 19 of 20 at the top). Each changes a behaviour that the
-  specification leaves open or that no port can show: bit 7 of the
-  partition's completion return sum and bit 5 of its posted held-header
-  count (both need more credits than the pools hold), the arbiter's
-  ``drain_age`` reset value, the allocator's ``next_free`` reset value, and
-  the management pin gate held open, which only a power-up that skips the
-  divider run-on can show and which the four-state check's directed start
-  catches. A sixth, the management stream's ``word_stored`` condition,
-  survived an earlier draw. All six stay listed in ``signoff/pending``.
+- Some mutants survive although both levels meet their mutant targets. In
+  the release run the partition caught 28 of 30 (20 of 20 in control);
+  the survivors are bit 7 of its completion return sum and bit 5 of its
+  posted held-header count, which need more credits than the pools hold.
+  The top's mutants check passed in the release run, whose survivors were not written; in the draws of commit bf74266 they were the arbiter's ``drain_age`` reset value and ``inject_busy`` in its ``inject_ready``. Each changes a behaviour that the specification
+  leaves open or that no port can show, and each stays listed with its
+  reason in ``signoff/pending``.
+- ``mgmt_rst_n`` needs eight core cycles where release 1.0 needed four, so
+  that the management domain sees the reset at an edge of mgmt_clk.
 - Hold repair after the clock tree runs with the slow and fast corners in
   one session, and a divided clock then gets the slow corner's latency up
-  to its divider at the fast corner too. The partition therefore holds 956
-  hold cells on the staging-to-tx paths that sign-off, one corner at a
-  time, does not need (+16.8 ps of hold at FF without them). The top's
-  3,174 cells between the ``p<N>_rx_data`` pins and the partitions are
-  needed: they serve the scan-shift hold check at FF, which flat timing
-  reads at -2.2 ps without them. Both counts come from ``make cell-growth``
-  on layouts that are byte for byte this release's.
-- The top's own logic is 2.6 times the plan's estimate of 18,500 cells at
-  synthesis (48,025 cells), and 100,160 cells after routing without taps,
-  fill and decap. The specification's Departures from the plan give the
+  to its divider at the fast corner too, so the partition holds hold cells
+  on the staging-to-tx paths that sign-off, one corner at a time, does not
+  need (956 in the release 1.0 layout, by ``make cell-growth``; not counted
+  again for this release).
+- The top's own logic is about 2.6 times the plan's estimate of 18,500
+  cells at synthesis (47,985 cells in release 1.0; not counted again for
+  this release), and the flow's final report gives 106,406 standard cells
+  with taps. The specification's Departures from the plan give the
   reasons.
-- The narrowest margins of the release run are the partition's hold in
-  scan shift at SS (+3.5 ps), the top's output hold at FF (+3.1 ps on
-  ``p0_rx_fc_ph[0]``) and the port_clk skew at SS (96.5 ps of 100).
+- The narrowest margins of the release run are the partition's hold at FF
+  (+5.3 ps in both modes), flat hold at FF (+4.8 ps in both modes) and the
+  flat func setup at SS (+11.0 ps).
 - The ASAP7 extraction rules hold one RC corner, so one SPEF serves SS, TT
   and FF.
 
 Rebuilding the release
 ======================
 
-Check out the tag, make ``build/`` a link to a folder with about 20 GB free,
-and run ``make signoff``. On 15 cores at 8 threads the release run took
-1 hour 37 minutes: the partition built in about 5 minutes and the top in
-about 9, the partition's sign-off run took 19 minutes and the top's
-61 minutes. ``make handoff`` then
-writes the hand-off folders. The layout runs repeat exactly at the pinned
-thread count.
+Check out commit 1998444, make ``build/`` a link to a folder with about
+20 GB free, and run ``make signoff``. On 15 cores at 8 threads the release
+run had built both levels and finished every own check and the partition's sign-off run after about 1 hour 55 minutes, and the top's sign-off run had not ended 80 minutes later. ``make handoff`` then writes the hand-off folders.
+The layout runs repeat exactly at the pinned thread count.

@@ -482,3 +482,36 @@ each run that decided something is named in the last column.
      - 0
      - 12,436
      - Release 1.0 run: clean checkout of commit 559ce09
+   * - 2026-12-22
+     - xbar_port
+     - release attempt on the repaired RTL (clean checkout of bf74266)
+     - final, own clock report
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 1.1 run: clean checkout of commit 1998444 (port_clk skew 105.4 ps, FAIL)
+   * - 2026-12-22
+     - xbar_port
+     - release 1.1 (clean checkout of 1998444)
+     - final, views, sign-off
+     - +32.1 (sign-off, SS)
+     - 0
+     - +5.3 (sign-off, FF)
+     - \-
+     - 0
+     - 4,559
+     - Release 1.1 run: clean checkout of commit 1998444
+   * - 2026-12-22
+     - xbar_top
+     - release 1.1 (clean checkout of 1998444)
+     - final, views, sign-off
+     - +11.0 (flat, SS)
+     - 0
+     - +4.8 (flat, FF)
+     - 14 / 16
+     - 0
+     - 12,671 (flow report)
+     - Release 1.1 run: clean checkout of commit 1998444

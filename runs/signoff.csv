@@ -2,20 +2,20 @@ name,figure,value
 xbar_port,bench_idle_latency_cycles,12
 xbar_port,bench_line_rate_gbyte_s,62.879
 xbar_port,bench_multicast_rate_gbyte_s,62.993
-xbar_port,cell_area_um2,4595
+xbar_port,cell_area_um2,4558.61
 xbar_port,core_area_um2,6824.31
 xbar_port,die_area_um2,7244.22
 xbar_port,excepted_endpoints,12
 xbar_port,exceptions,11
-xbar_port,hold_slack_ns,0.003503
+xbar_port,hold_slack_ns,0.005298
 xbar_port,max_delays_ns,1
 xbar_port,multicycles,3
 xbar_port,period_ns,1
-xbar_port,power_mw,14.3978
-xbar_port,setup_slack_ns,0.042425
-xbar_port,synth_cells,19657
-xbar_port,timed_endpoints,38721
-xbar_port,wire_length_um,203050
+xbar_port,power_mw,14.3921
+xbar_port,setup_slack_ns,0.032128
+xbar_port,synth_cells,19687
+xbar_port,timed_endpoints,38717
+xbar_port,wire_length_um,200625
 xbar_top,bench_idle_latency_cycles,12
 xbar_top,bench_line_rate_gbyte_s,62.879
 xbar_top,bench_multicast_rate_gbyte_s,62.993

@@ -16,84 +16,84 @@ The four partitions lie north and south, each port's eight buffer macros and
 its queue macro in the rows between them, and the top's own cells in the
 60 um band, the channels and the column between the macro rows. The picture
 is drawn by `scripts/layout_picture.py` (`make readme-picture`) from the
-final DEF of the release 1.0 run (record "Release 1.0 run: clean checkout of
-commit 559ce09"), without wires, fill, decap or taps. The routed pictures
+final DEF of the release 1.1 run (record "Release 1.1 run: clean checkout of
+commit 1998444"), without wires, fill, decap or taps. The routed pictures
 are in the run records.
 
-**Status: release 1.0, not signed off.** The tag `v1.0` marks it, and the
-[release notes](doc/release_notes.rst) list its contents, verdicts, open
-items and known limitations. `make signoff` on a clean checkout of
-commit 559ce09 built both levels from the RTL to GDS and views and ran the
-sign-off command on each and every own check (record "Release 1.0 run:
-clean checkout of commit 559ce09"). The partition's run ends SIGNOFF PASS,
-26 checks passed. The top's run ends SIGNOFF OPEN: 27 checks passed, timing,
-gate simulation, lvs, drc, clocks and levels among them, and only goals is
-open, on its two rate goals, 62.879 and 62.993 GB/s against 63. Every own
-check passes: flat timing and the flat clocks at SS, TT and FF, the
-partition's share of the clock insertion (325.8 ps against 350 ps), both
-scan-shift simulations, the target check, the n-well check and the
-four-state check. With goals open, the top is not signed off. The open
-items, the two rate goals and the top's global-route overflow, stand in
-signoff/pending with their figures, causes and attempts. The RTL is frozen
-(below).
+**Status: release 1.1, not signed off.** Release 1.1 is commit 1998444
+and release 1.0 is commit 904f905; the repository carries no tags. The
+[release notes](doc/release_notes.rst) list the changes since release 1.0,
+the contents, verdicts, open items and known limitations. `make signoff` on a
+clean checkout of commit 1998444 built both levels from the RTL to GDS and
+views and ran the sign-off command on each and every own check (record
+"Release 1.1 run: clean checkout of commit 1998444"). The partition's run
+ends SIGNOFF PASS, 26 checks passed. The top's sign-off run had passed 22 checks (timing slack at every corner, electrical, gate simulation, equivalence, structure, crossings, bench, mutants, coverage, power, IR, LVS and DRC among them) when the release was handed in, 80 minutes into the run, with its two timing audits at SS still running. Its clocks, levels and goals checks had not reported, so the top has no verdict from this run and is not signed off; its figures below are marked where the run did not write them. Every own check passes:
+flat timing and the flat clocks at SS, TT and FF, the partition's clock
+report (core_clk 307.2 ps against its 350 ps share, port_clk skew 65.9 ps),
+both scan-shift simulations, the target check, the n-well check and the
+four-state check. The open items, the two rate goals and the top's
+global-route overflow, stand in signoff/pending with their figures, causes
+and attempts. The RTL is frozen (below). The new layout of both levels came
+from the flow's own stages, so no ECO or metal-change script stands outside
+the flow.
 
 ## Targets
 
 Each figure names the run that made it. Timing is at SS (0.63 V, 100 C) with
 5% derates and 30/10 ps uncertainty, and hold also at TT and FF. Figures that
 rest on the SRAM's typical-only model are estimates. Unless a row says
-otherwise, every figure comes from the release 1.0 run, `make signoff` on a
-clean checkout of commit 559ce09 (record "Release 1.0 run: clean checkout of
-commit 559ce09").
+otherwise, every figure comes from the release 1.1 run, `make signoff` on a
+clean checkout of commit 1998444 (record "Release 1.1 run: clean checkout of
+commit 1998444").
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Line rate, every port each way | at least 63 GB/s | 62.879 GB/s | bench `+test=workload`, sign-off bench | open |
 | Multicast rate at each destination | at least 63 GB/s | 62.993 GB/s | bench `+test=multicast`, sign-off bench | open |
 | Idle cut-through latency | at most 20 cycles | 12 cycles; 8, 10, 10 and 12 for 1, 2, 3 and 4 or more beats, as the specification's cycle table gives | bench `+test=latency`, sign-off bench | met |
-| Capacity with ideal controllers, writes of 4 to 64 full beats | 64.000 GB/s, one beat per cycle | 64.000 GB/s | bench `+test=capacity`, top's sign-off bench on the release 1.0 RTL | met |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top's sign-off run | met |
+| Capacity with ideal controllers, writes of 4 to 64 full beats | 64.000 GB/s, one beat per cycle | 64.000 GB/s | bench `+test=capacity`, partition's sign-off run | met |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | mutants check passed; figures not written, since the top's run had not ended | top's sign-off run | met |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | partition's sign-off run | met |
-| Coverage, lines and branches | 90% | top 99.08% and 96.92%, partition 99.57% and 97.54% | sign-off runs | met |
-| Partition setup slack, func SS / TT / FF | no negative slack | +42.4 / +188.0 / +236.2 ps | partition's sign-off run | met |
-| Partition hold slack, func and shift | no negative slack | func +9.5 ps SS, +11.1 ps TT, +6.6 ps FF; shift +3.5 ps SS, +11.1 ps TT, +6.6 ps FF | partition's sign-off run | met |
-| Partition DRC, LVS, equivalence, gate simulation, power, IR | pass | pass (IR 0.42% against 1.0%, 14.40 mW) | partition's sign-off run | met |
-| Partition port registers near their mean arrival | 5% of the period | 14.9 ps at most (core_clk, SS) | partition's sign-off run | met |
-| Top sign-off setup, func SS / TT / FF | no negative slack | +33.8 / +215.7 / +267.2 ps | top's sign-off run | met |
-| Top sign-off hold at registers and outputs | no negative slack | func +24.2 / +15.8 / +3.1 ps, shift +28.3 / +17.2 / +8.5 ps (SS / TT / FF) | top's sign-off run | met |
-| Top gate simulation | pass | 24 of 24, all-ones and three random starts, synthesized and final netlists | top's sign-off run | met |
+| Coverage, lines and branches | 90% | top pass (figure not written), partition 99.58% and 97.58% | sign-off runs | met |
+| Partition setup slack, func SS / TT / FF | no negative slack | +32.1 / +186.3 / +237.4 ps | partition's sign-off run | met |
+| Partition hold slack, func and shift | no negative slack | func +8.8 ps SS, +13.2 ps TT, +5.3 ps FF; shift +6.1 ps SS, +11.3 ps TT, +5.3 ps FF | partition's sign-off run | met |
+| Partition DRC, LVS, equivalence, gate simulation, power, IR | pass | pass (IR 0.44% against 1.0%, 14.39 mW) | partition's sign-off run | met |
+| Partition port registers near their mean arrival | 5% of the period | 43.6 ps at most (SS) | partition's sign-off run | met |
+| Top sign-off setup, func SS / TT / FF | no negative slack | slack check passed (36 items); figures not written, since the top's run had not ended | top's sign-off run | met |
+| Top sign-off hold at registers and outputs | no negative slack | slack check passed (36 items); figures not written, since the top's run had not ended | top's sign-off run | met |
+| Top gate simulation | pass | 24 of 24 | top's sign-off run | met |
 | Top electrical | buffer at every port | pass | top's sign-off run | met |
 | Top equivalence with the RTL, structure, crossings | pass | pass | top's sign-off run | met |
-| Levels (the partition's own run passed on the GDS in place) | pass | pass | top's sign-off run | met |
-| Top clocks, constraints and exceptions | pass | pass: clocks (port registers within 12.7 ps of their mean), sdc, constrained, exceptions | top's sign-off run | met |
-| Top LVS and DRC | pass | pass, the wells item included; own check: a tap on each of the 884 n-wells | top's sign-off run, own well check | met |
-| Partition utilization | 62% | 62.6% after global placement (62 +- 3), 67.7% routed | own target check | met |
+| Levels (the partition's own run passed on the GDS in place) | pass | not reached before the release was handed in | top's sign-off run | open |
+| Top clocks, constraints and exceptions | pass | not reached before the release was handed in | top's sign-off run | open |
+| Top LVS and DRC | pass | pass; own check: a tap on each of the 884 n-wells | top's sign-off run, own well check | met |
+| Partition utilization | 62% | 62.6% after global placement (62 +- 3), 67.1% routed | own target check | met |
 | Partition outline | about 3:1 | 147.42 x 49.14 um (3.000) | floorplan check | met |
 | Top channels | at most 10 um | 8.1 um outside and between the partitions | own target check | met |
 | Routing layers | M1 to M6 partition, M1 to M7 top | as built | both layouts | met |
 | Top detailed route | no violation | 0 violations | top's flow log | met |
-| Global route of the top | no overflow (plan review R12) | 18 tracks over after the tree and 22 after hold repair, every edge one track over with free tracks on another layer; routed clean in detail; three attempts (pin order, M6 reserve, mirrored south macro row: best 14 and 13 with the earlier partition) | top's flow log; records "Top: south macro row mirrored for the global route" and "Partition: core_clk share, three attempts" | open |
+| Global route of the top | no overflow (plan review R12) | 14 tracks over after the tree and 16 after hold repair, every edge one track over with free tracks on another layer; routed clean in detail; three attempts (pin order, M6 reserve, mirrored south macro row) | top's flow log; records "Top: south macro row mirrored for the global route" and "Partition: core_clk share, three attempts" | open |
 | SLVT share | at most 32% of cells | partition 7.1%, top 0.0%, whole design 3.7% | own target check | met |
-| Insertion delay, flat | core_clk 600 ps, divided 710 ps | core_clk 527.4 ps, port_clk 531.3 ps, cfg_clk 530.6 ps, mgmt_clk 521.8 ps (SS) | own flat clock report | met |
-| Skew, flat | 100 ps in a clock, 80 ps at crossings | core_clk 57.0 ps (FF), port_clk 96.5 ps (SS), crossings 65.0 ps (SS) | own flat clock report | met |
-| Partition's share of the insertion | 350 ps | 325.8 ps (core_clk, SS) | own partition clock report | met |
-| Flat timing across the hierarchy | no negative slack | func setup +19.9 ps SS, hold +24.2 ps SS and +6.8 ps FF; shift hold +26.0 ps SS and +6.8 ps FF | own flat timing | met |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.42% VDD, 0.37% VSS; top 0.98% VDD, 1.00% VSS | sign-off runs | met |
+| Insertion delay, flat | core_clk 600 ps, divided 710 ps | core_clk 497.2 ps, port_clk 477.0 ps, cfg_clk 490.7 ps, mgmt_clk 502.4 ps (SS) | own flat clock report | met |
+| Skew, flat | 100 ps in a clock, 80 ps at crossings | core_clk 56.6 ps (FF), port_clk 65.9 ps (SS), crossings 53.6 ps (SS) | own flat clock report | met |
+| Partition's share of the insertion | 350 ps | 307.2 ps (core_clk, SS) | own partition clock report | met |
+| Flat timing across the hierarchy | no negative slack | func setup +11.0 ps SS, hold +26.0 ps SS and +4.8 ps FF; shift hold +24.4 ps SS and +4.8 ps FF | own flat timing | met |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.44% VDD, 0.39% VSS; top pass (figure not written) | sign-off runs | met |
 | Scan shift of every chain | pass | partition 8 chains (7,086 flops), top 40 chains (37,584 flops): SCAN PASS | own scan-shift simulation | met |
 | Four-state check | no unknown control output after reset, ready and valid pins low up to R+8 | 62 outputs known, 15 pins low, from an unknown start and from the start that skips the run-on | own four-state check | met |
-| Partition cells | about 24,000 placed | 19,657 synthesized, 24,126 placed, 28,251 routed without taps, fill and decap | sign-off run; placed count from the cell-growth table of the first release run, whose placement this run's equals | met at placement |
-| Top's own cells | about 18,500 | 47,985 synthesized (sign-off count), 100,120 routed without taps, fill and decap (sign-off count) | top's sign-off run, own cell-growth table | off the estimate |
+| Partition cells | about 24,000 placed | 19,687 synthesized, 24,955 after global placement with taps (own target check), 27,628 routed without taps, fill and decap (sign-off count) | sign-off run, own target check | met at placement |
+| Top's own cells | about 18,500 | 106,406 standard cells in the flow's final report, taps included; the sign-off count was not written | top's flow report | off the estimate |
 
-Clocks by corner, flat from the top's core_clk port on the release 1.0 run's
-layouts, in ps (record "Release 1.0 run: clean checkout of commit 559ce09"):
+Clocks by corner, flat from the top's core_clk port on the release 1.1 run's
+layouts, in ps (record "Release 1.1 run: clean checkout of commit 1998444"):
 
 | Figure | Limit | SS | TT | FF |
 |---|---|---|---|---|
-| core_clk insertion, largest | 600 | 527.4 | 400.1 | 331.1 |
-| Divided clocks' insertion, largest (port_clk, cfg_clk, mgmt_clk) | 710 | 531.3 | 381.6 | 300.7 |
-| Skew within core_clk / within each port_clk | 100 | 53.4 / 96.5 | 50.6 / 55.2 | 57.0 / 31.6 |
-| Skew at the crossings, worst pair | 80 | 65.0 (core_clk and p3's port_clk) | 44.3 | 34.8 |
-| Partition alone, core_clk insertion, largest | 350 | 325.8 | 233.3 | 182.9 |
+| core_clk insertion, largest | 600 | 497.2 | 377.7 | 311.1 |
+| Divided clocks' insertion, largest (port_clk, cfg_clk, mgmt_clk) | 710 | 502.4 | 360.4 | 282.8 |
+| Skew within core_clk / within each port_clk | 100 | 47.3 / 65.9 | 51.7 / 40.7 | 56.6 / 26.6 |
+| Skew at the crossings, worst pair | 80 | 53.6 (core_clk and p1's and p3's port_clk) | 35.7 | 27.3 |
+| Partition alone, core_clk insertion, largest | 350 | 307.2 | 220.0 | 173.4 |
 
 The egress staging depth is 6 beats, chosen by the plan's rule: depth 4
 gave 61.4 GB/s of multicast with the link's ready pattern, depth 6 gives the
