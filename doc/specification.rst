@@ -635,8 +635,8 @@ arrives in a cycle that ends on a quiet edge and three when it ends on a
 port_clk edge, because a port_clk register reads only core registers that
 change on quiet edges. A later chunk of a long write is freed about five
 cycles after its last beat was on ``buf_*``, so its credits are on ``rx_fc_*``
-9 to 10 cycles after that at depth 6 and 11 at depth 4, and usable two cycles
-later.
+9 to 10 cycles after that at depth 6 and 9 to 11 at depth 4, and usable two
+cycles later.
 
 A stream of S-beat writes keeps about (L + S)/S header credits in flight,
 where L is the loop from a word's edge to the first word that can use the
