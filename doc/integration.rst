@@ -16,9 +16,9 @@ item, and the project's own n-well check finds a tap on each of the 884
 n-wells. The README's table of targets and the pending list under
 ``signoff/`` give each open item with its figure and cause.
 
-Unless a figure names another run, it comes from the release 1.1 run,
-clean checkout of commit 1998444 (``make signoff``), and from
-``make handoff`` on layouts that are byte for byte that run's.
+Unless a figure names another run, it comes from the release 1.1 sign-off
+run, clean checkout of commit 9402843 (``make signoff``), and from ``make
+handoff`` on the same build.
 
 Views
 =====
@@ -351,17 +351,17 @@ wide, across its core), and on the M6 grid over each SRAM.
      - Value
      - Run
    * - Power, typical corner, workload activity
-     - 352.1 mW
-     - top's sign-off run, release 1.0 run (not written in the release 1.1 run)
+     - 351.4 mW
+     - top's sign-off run
    * - Static drop, top
      - 0.98% VDD, 1.00% VSS, against 2.0%
-     - top's sign-off run, release 1.0 run (the release 1.1 run's IR check passed, figures not written)
+     - top's sign-off run
    * - Static drop, partition
      - 0.44% VDD, 0.39% VSS, against 1.0%
      - partition's sign-off run
 
 The drops of the two levels add, so the block took 1.42% of the 3% on VDD
-and 1.39% on VSS with the release 1.0 top's figures. The top's drop analysis counts each SRAM at 6.7 to 6.8 mW
+and 1.38% on VSS. The top's drop analysis counts each SRAM at 6.7 to 6.8 mW
 (its Liberty view at workload activity and the 1.2 mW that
 ``signoff/xbar_top.limits.toml`` adds) and each partition at the 14.39 mW of
 its own run. The power figure rests on the SRAM's typical-only model, so it
@@ -401,7 +401,7 @@ odd number of flops.
      - true
 
 The chain lengths and polarities were traced in the final layout of the
-release 1.1 run (37,612 flops in 40 chains, the scan description of
+release 1.1 sign-off run (37,612 flops in 40 chains, the scan description of
 ``make handoff``), and the scan-shift simulation of the same
 netlists passes on every chain. Counts include the top's retiming flop at
 each scan output, so the partition's own description gives one flop less

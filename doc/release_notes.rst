@@ -6,24 +6,20 @@ Release 1.1 of Cobblestone-XBAR is the block ``xbar_top``, with four copies
 of the hardened port partition ``xbar_port`` and 36 SRAM macros, on ASAP7 at
 a 1.0 GHz core clock. It mends five faults seen at the ports of release 1.0
 (commit 904f905) and holds the capacity run to one beat per core cycle. The
-repository carries no tags, so a release is named by its commit. ``make
-signoff`` ran on a clean checkout of commit 1998444, the release commit,
-and built both levels from the RTL to GDS and views, then ran the sign-off
-command on each level and every own check (run record "Release 1.1 run:
-clean checkout of commit 1998444"). The two commits that follow it add
-the run's record and pictures, the figures that the run recorded in
-``runs/signoff.csv``, the README's and the integration notes' figures and
-these notes, and mend the hand-off rules, which passed the hand-off's
-thread option to the flow's settings step and then read no settings. No
-RTL, testbench, constraint, layout script or sign-off configuration file
-differs between them.
+repository carries no tags, so a release is named by its commit. Release 1.1
+is commit 9402843. ``make signoff`` ran on a clean checkout of it and built
+both levels from the RTL to GDS and views, then ran the sign-off command on
+each level and every own check (run record "Release 1.1 sign-off run: clean
+checkout of commit 9402843"). The commits that follow it add the run's
+record, the figures that the run recorded in ``runs/signoff.csv``, and the
+README's, the integration notes' and these notes' figures. No RTL,
+testbench, constraint, layout script or sign-off configuration file differs
+between them.
 
 **The top is not signed off.** The partition's sign-off run ends SIGNOFF
-PASS. The top's sign-off run had passed 22 checks when the release was
-handed in, 80 minutes into the run, and its clocks, levels and goals checks
-had not reported, so the top has no verdict from this run. In release 1.0
-its goals check was open on the two rate goals, which the bench still
-misses by less than 0.2%. Every own check passes at both levels.
+PASS, 26 checks passed. The top's ends SIGNOFF OPEN, 27 checks passed, with
+its goals check open on the two rate goals, which the bench misses by less
+than 0.2%. Every own check passes at both levels.
 
 Changes since release 1.0
 =========================
@@ -85,10 +81,8 @@ Verdicts
      - Own clock report (core_clk 307.2 ps against its 350 ps share,
        port_clk skew 65.9 ps at SS) and scan shift of its 8 chains: pass
    * - ``xbar_top``
-     - No verdict: 22 checks passed (size, placement, structure, bench,
-       grid, coverage, design, macros, crossings, parasitics, equiv,
-       electrical, slack, corners, rtl, gatesim, mutants, routing, power,
-       lvs, ir, drc); clocks, levels and goals had not reported
+     - SIGNOFF OPEN, 27 checks passed; goals open on the line rate and
+       the multicast rate
      - Flat timing in both modes at SS and FF, the flat clock report at
        SS, TT and FF, scan shift of its 40 chains, the target check, the
        n-well check and the four-state check from both starts: pass
@@ -105,16 +99,22 @@ Main figures of the release run, at SS (0.63 V, 100 C) with 5% derates and
      - ``xbar_top``
    * - Setup slack, func SS / TT / FF
      - +32.1 / +186.3 / +237.4 ps
-     - flat func setup +11.0 ps at SS
+     - +18.1 / +222.8 / +272.0 ps; flat +11.0 ps at SS
    * - Hold slack, func SS / TT / FF
      - +8.8 / +13.2 / +5.3 ps
-     - flat +26.0 ps at SS, +4.8 ps at FF
+     - +27.4 / +17.0 / +4.2 ps; flat +26.0 ps at SS, +4.8 ps at FF
    * - Hold slack, shift SS / TT / FF
      - +6.1 / +11.3 / +5.3 ps
-     - flat +24.4 ps at SS, +4.8 ps at FF
+     - +27.4 / +17.0 / +4.2 ps; flat +24.4 ps at SS, +4.8 ps at FF
    * - Power at TT, static IR drop VDD / VSS
      - 14.39 mW, 0.44% / 0.39%
-     - power and IR checks passed, figures not written
+     - 351.4 mW with the four partitions, 0.98% / 1.00%
+   * - Mutants caught, all / control
+     - 28 of 30 / 20 of 20
+     - 28 of 30 / 20 of 20
+   * - Coverage, lines / branches
+     - 99.58% / 97.58%
+     - 99.10% / 97.03%
    * - core_clk insertion at SS, largest
      - 307.2 ps (share 350 ps)
      - 497.2 ps flat (600 ps)
@@ -123,7 +123,7 @@ Main figures of the release run, at SS (0.63 V, 100 C) with 5% derates and
      - 65.9 ps / 53.6 ps flat (100 / 80 ps)
    * - Routed cells, die
      - 27,628, 147.42 x 49.14 um
-     - 106,406 standard cells (flow report), 314.50 x 250.83 um
+     - 102,550 (106,406 with taps in the flow report), 314.50 x 250.83 um
    * - Line rate / multicast rate / idle latency / capacity
      - \-
      - 62.879 / 62.993 / 64.000 GB/s, 12 cycles
@@ -230,7 +230,9 @@ Known limitations
   the release run the partition caught 28 of 30 (20 of 20 in control);
   the survivors are bit 7 of its completion return sum and bit 5 of its
   posted held-header count, which need more credits than the pools hold.
-  The top's mutants check passed in the release run, whose survivors were not written; in the draws of commit bf74266 they were the arbiter's ``drain_age`` reset value and ``inject_busy`` in its ``inject_ready``. Each changes a behaviour that the specification
+  The top caught 28 of 30 (20 of 20 in control); its survivors are the
+  arbiter's ``drain_age`` reset value and ``inject_busy`` in its
+  ``inject_ready``. Each changes a behaviour that the specification
   leaves open or that no port can show, and each stays listed with its
   reason in ``signoff/pending``.
 - ``mgmt_rst_n`` needs eight core cycles where release 1.0 needed four, so
@@ -242,20 +244,21 @@ Known limitations
   need (956 in the release 1.0 layout, by ``make cell-growth``; not counted
   again for this release).
 - The top's own logic is about 2.6 times the plan's estimate of 18,500
-  cells at synthesis (47,985 cells in release 1.0; not counted again for
-  this release), and the flow's final report gives 106,406 standard cells
-  with taps. The specification's Departures from the plan give the
-  reasons.
-- The narrowest margins of the release run are the partition's hold at FF
-  (+5.3 ps in both modes), flat hold at FF (+4.8 ps in both modes) and the
-  flat func setup at SS (+11.0 ps).
+  cells at synthesis (48,081 cells), and 102,550 cells are placed without
+  fill, decap and taps (106,406 with taps in the flow's final report). The
+  specification's Departures from the plan give the reasons.
+- The narrowest margins of the release run are the top's hold at FF
+  (+4.2 ps in both modes), the partition's hold at FF (+5.3 ps in both
+  modes), flat hold at FF (+4.8 ps in both modes) and the flat func setup at
+  SS (+11.0 ps).
 - The ASAP7 extraction rules hold one RC corner, so one SPEF serves SS, TT
   and FF.
 
 Rebuilding the release
 ======================
 
-Check out commit 1998444, make ``build/`` a link to a folder with about
+Check out commit 9402843, make ``build/`` a link to a folder with about
 20 GB free, and run ``make signoff``. On 15 cores at 8 threads the release
-run had built both levels and finished every own check and the partition's sign-off run after about 1 hour 55 minutes, and the top's sign-off run had not ended 80 minutes later. ``make handoff`` then writes the hand-off folders.
+run took 1 hour 47 minutes, 65 of them in the top's sign-off run. ``make
+handoff`` then writes the hand-off folders.
 The layout runs repeat exactly at the pinned thread count.

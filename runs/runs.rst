@@ -515,3 +515,25 @@ each run that decided something is named in the last column.
      - 0
      - 12,671 (flow report)
      - Release 1.1 run: clean checkout of commit 1998444
+   * - 2026-12-22
+     - xbar_port
+     - release 1.1 sign-off run (clean checkout of 9402843)
+     - final, views, sign-off
+     - +32.1 (sign-off, SS)
+     - 0
+     - +5.3 (sign-off, FF)
+     - \-
+     - 0
+     - 4,559
+     - Release 1.1 sign-off run: clean checkout of commit 9402843
+   * - 2026-12-22
+     - xbar_top
+     - release 1.1 sign-off run (clean checkout of 9402843)
+     - final, views, sign-off
+     - +18.1 (sign-off, SS)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 14 / 16
+     - 0
+     - 12,559
+     - Release 1.1 sign-off run: clean checkout of commit 9402843

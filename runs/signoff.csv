@@ -19,17 +19,17 @@ xbar_port,wire_length_um,200625
 xbar_top,bench_idle_latency_cycles,12
 xbar_top,bench_line_rate_gbyte_s,62.879
 xbar_top,bench_multicast_rate_gbyte_s,62.993
-xbar_top,cell_area_um2,12435.8
+xbar_top,cell_area_um2,12558.7
 xbar_top,core_area_um2,77668.6
 xbar_top,die_area_um2,78885
 xbar_top,excepted_endpoints,17527
 xbar_top,exceptions,14
-xbar_top,hold_slack_ns,0.003112
+xbar_top,hold_slack_ns,0.00422
 xbar_top,max_delays_ns,2
 xbar_top,multicycles,10
 xbar_top,period_ns,1
-xbar_top,power_mw,352.109
-xbar_top,setup_slack_ns,0.033791
-xbar_top,synth_cells,47985
-xbar_top,timed_endpoints,65084
-xbar_top,wire_length_um,1.17165e+06
+xbar_top,power_mw,351.376
+xbar_top,setup_slack_ns,0.018128
+xbar_top,synth_cells,48081
+xbar_top,timed_endpoints,65284
+xbar_top,wire_length_um,1.16967e+06

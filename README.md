@@ -16,35 +16,36 @@ The four partitions lie north and south, each port's eight buffer macros and
 its queue macro in the rows between them, and the top's own cells in the
 60 um band, the channels and the column between the macro rows. The picture
 is drawn by `scripts/layout_picture.py` (`make readme-picture`) from the
-final DEF of the release 1.1 run (record "Release 1.1 run: clean checkout of
-commit 1998444"), without wires, fill, decap or taps. The routed pictures
+final DEF of the release 1.1 sign-off run (record "Release 1.1 sign-off run:
+clean checkout of commit 9402843"), without wires, fill, decap or taps. The routed pictures
 are in the run records.
 
-**Status: release 1.1, not signed off.** Release 1.1 is commit 1998444
+**Status: release 1.1, not signed off.** Release 1.1 is commit 9402843
 and release 1.0 is commit 904f905; the repository carries no tags. The
 [release notes](doc/release_notes.rst) list the changes since release 1.0,
 the contents, verdicts, open items and known limitations. `make signoff` on a
-clean checkout of commit 1998444 built both levels from the RTL to GDS and
+clean checkout of commit 9402843 built both levels from the RTL to GDS and
 views and ran the sign-off command on each and every own check (record
-"Release 1.1 run: clean checkout of commit 1998444"). The partition's run
-ends SIGNOFF PASS, 26 checks passed. The top's sign-off run had passed 22 checks (timing slack at every corner, electrical, gate simulation, equivalence, structure, crossings, bench, mutants, coverage, power, IR, LVS and DRC among them) when the release was handed in, 80 minutes into the run, with its two timing audits at SS still running. Its clocks, levels and goals checks had not reported, so the top has no verdict from this run and is not signed off; its figures below are marked where the run did not write them. Every own check passes:
-flat timing and the flat clocks at SS, TT and FF, the partition's clock
-report (core_clk 307.2 ps against its 350 ps share, port_clk skew 65.9 ps),
-both scan-shift simulations, the target check, the n-well check and the
-four-state check. The open items, the two rate goals and the top's
-global-route overflow, stand in signoff/pending with their figures, causes
-and attempts. The RTL is frozen (below). The new layout of both levels came
-from the flow's own stages, so no ECO or metal-change script stands outside
-the flow.
+"Release 1.1 sign-off run: clean checkout of commit 9402843"). The partition
+ends SIGNOFF PASS, 26 checks passed. The top ends SIGNOFF OPEN, 27 checks
+passed, with the two rate goals open (62.879 and 62.993 GB/s against 63),
+so the top is not signed off. Every own check passes: flat timing and the
+flat clocks at SS, TT and FF, the partition's clock report (core_clk 307.2
+ps against its 350 ps share, port_clk skew 65.9 ps), both scan-shift
+simulations, the target check, the n-well check and the four-state check.
+The open items, the two rate goals and the top's global-route overflow,
+stand in signoff/pending with their figures, causes and attempts. The RTL is
+frozen (below). The layout of both levels comes from the flow's own stages,
+so no ECO or metal-change script stands outside the flow.
 
 ## Targets
 
 Each figure names the run that made it. Timing is at SS (0.63 V, 100 C) with
 5% derates and 30/10 ps uncertainty, and hold also at TT and FF. Figures that
 rest on the SRAM's typical-only model are estimates. Unless a row says
-otherwise, every figure comes from the release 1.1 run, `make signoff` on a
-clean checkout of commit 1998444 (record "Release 1.1 run: clean checkout of
-commit 1998444").
+otherwise, every figure comes from the release 1.1 sign-off run, `make
+signoff` on a clean checkout of commit 9402843 (record "Release 1.1 sign-off
+run: clean checkout of commit 9402843").
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -52,20 +53,20 @@ commit 1998444").
 | Multicast rate at each destination | at least 63 GB/s | 62.993 GB/s | bench `+test=multicast`, sign-off bench | open |
 | Idle cut-through latency | at most 20 cycles | 12 cycles; 8, 10, 10 and 12 for 1, 2, 3 and 4 or more beats, as the specification's cycle table gives | bench `+test=latency`, sign-off bench | met |
 | Capacity with ideal controllers, writes of 4 to 64 full beats | 64.000 GB/s, one beat per cycle | 64.000 GB/s | bench `+test=capacity`, partition's sign-off run | met |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | mutants check passed; figures not written, since the top's run had not ended | top's sign-off run | met |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | top's sign-off run | met |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | partition's sign-off run | met |
-| Coverage, lines and branches | 90% | top pass (figure not written), partition 99.58% and 97.58% | sign-off runs | met |
+| Coverage, lines and branches | 90% | top 99.10% and 97.03%, partition 99.58% and 97.58% | sign-off runs | met |
 | Partition setup slack, func SS / TT / FF | no negative slack | +32.1 / +186.3 / +237.4 ps | partition's sign-off run | met |
 | Partition hold slack, func and shift | no negative slack | func +8.8 ps SS, +13.2 ps TT, +5.3 ps FF; shift +6.1 ps SS, +11.3 ps TT, +5.3 ps FF | partition's sign-off run | met |
 | Partition DRC, LVS, equivalence, gate simulation, power, IR | pass | pass (IR 0.44% against 1.0%, 14.39 mW) | partition's sign-off run | met |
 | Partition port registers near their mean arrival | 5% of the period | 43.6 ps at most (SS) | partition's sign-off run | met |
-| Top sign-off setup, func SS / TT / FF | no negative slack | slack check passed (36 items); figures not written, since the top's run had not ended | top's sign-off run | met |
-| Top sign-off hold at registers and outputs | no negative slack | slack check passed (36 items); figures not written, since the top's run had not ended | top's sign-off run | met |
+| Top sign-off setup, func SS / TT / FF | no negative slack | +18.1 / +222.8 / +272.0 ps, partition timed by its views | top's sign-off run | met |
+| Top sign-off hold at registers and outputs | no negative slack | func and shift +27.4 ps SS, +17.0 ps TT, +4.2 ps FF | top's sign-off run | met |
 | Top gate simulation | pass | 24 of 24 | top's sign-off run | met |
 | Top electrical | buffer at every port | pass | top's sign-off run | met |
-| Top equivalence with the RTL, structure, crossings | pass | pass | top's sign-off run | met |
-| Levels (the partition's own run passed on the GDS in place) | pass | not reached before the release was handed in | top's sign-off run | open |
-| Top clocks, constraints and exceptions | pass | not reached before the release was handed in | top's sign-off run | open |
+| Top equivalence with the RTL, structure, crossings, power | pass | pass (351.4 mW at TT on the workload, each partition at the 14.39 mW of its own run) | top's sign-off run | met |
+| Levels (the partition's own run passed on the GDS in place) | pass | pass, 126,665 cells in all levels | top's sign-off run | met |
+| Top clocks, constraints and exceptions | pass | pass (port registers within 15.2 ps of their mean arrival, clock slew 36.5 ps) | top's sign-off run | met |
 | Top LVS and DRC | pass | pass; own check: a tap on each of the 884 n-wells | top's sign-off run, own well check | met |
 | Partition utilization | 62% | 62.6% after global placement (62 +- 3), 67.1% routed | own target check | met |
 | Partition outline | about 3:1 | 147.42 x 49.14 um (3.000) | floorplan check | met |
@@ -78,14 +79,15 @@ commit 1998444").
 | Skew, flat | 100 ps in a clock, 80 ps at crossings | core_clk 56.6 ps (FF), port_clk 65.9 ps (SS), crossings 53.6 ps (SS) | own flat clock report | met |
 | Partition's share of the insertion | 350 ps | 307.2 ps (core_clk, SS) | own partition clock report | met |
 | Flat timing across the hierarchy | no negative slack | func setup +11.0 ps SS, hold +26.0 ps SS and +4.8 ps FF; shift hold +24.4 ps SS and +4.8 ps FF | own flat timing | met |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.44% VDD, 0.39% VSS; top pass (figure not written) | sign-off runs | met |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.44% VDD, 0.39% VSS; top 0.98% VDD, 1.00% VSS | sign-off runs | met |
 | Scan shift of every chain | pass | partition 8 chains (7,086 flops), top 40 chains (37,584 flops): SCAN PASS | own scan-shift simulation | met |
 | Four-state check | no unknown control output after reset, ready and valid pins low up to R+8 | 62 outputs known, 15 pins low, from an unknown start and from the start that skips the run-on | own four-state check | met |
 | Partition cells | about 24,000 placed | 19,687 synthesized, 24,955 after global placement with taps (own target check), 27,628 routed without taps, fill and decap (sign-off count) | sign-off run, own target check | met at placement |
-| Top's own cells | about 18,500 | 106,406 standard cells in the flow's final report, taps included; the sign-off count was not written | top's flow report | off the estimate |
+| Top's own cells | about 18,500 | 48,081 synthesized (47,953 without buffers and ties, sign-off count), 102,550 placed without fill, decap and taps (sign-off count), 106,406 standard cells with taps in the flow's final report | top's sign-off run, flow report | off the estimate |
 
-Clocks by corner, flat from the top's core_clk port on the release 1.1 run's
-layouts, in ps (record "Release 1.1 run: clean checkout of commit 1998444"):
+Clocks by corner, flat from the top's core_clk port on the release 1.1
+layouts, in ps (record "Release 1.1 sign-off run: clean checkout of commit
+9402843"):
 
 | Figure | Limit | SS | TT | FF |
 |---|---|---|---|---|
