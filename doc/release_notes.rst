@@ -253,6 +253,10 @@ Known limitations
   SS (+11.0 ps).
 - The ASAP7 extraction rules hold one RC corner, so one SPEF serves SS, TT
   and FF.
+- The sign-off command's mutants check can stop with "Text file busy"
+  before a bench has run, a fault of the command that stands open in
+  ``signoff/pending``. Such a run has judged no mutant and must be run
+  again.
 
 Rebuilding the release
 ======================

@@ -148,6 +148,15 @@ tool runs each step.
 Make `build/` a link to a folder of your own before a long run; every
 result is rebuilt from committed files.
 
+The sign-off command's mutants check can stop before a bench has run, with
+"the bench did not start: prlimit: failed to execute
+.../mutants/bench0/test=reset_axil.sh: Text file busy". It did so once in
+three CI runs of commit 533bc42 (`function-top`), and the other two and the
+release run passed the check. No project file takes part in starting the
+bench, so the fault is the command's, and the item stands open in
+signoff/pending. Such a run has not judged the mutants and must be run
+again.
+
 ## Repository
 
 | Path | Contents |
